@@ -1,0 +1,196 @@
+Table mapping crossbar
+======================
+
+``table_xbar`` is the table mapping crossbar of one match-action stage. Each cycle it takes up to four search keys, one on each of four key buses, finds each key's entry in ten single-port SRAM banks through a per-table mapping, and returns on the same bus a hit flag, a 12-bit entry address and up to 256 bits of action data. Results leave in key order on each bus, eight cycles after the key, or nine while the bus is slipped. The block is built on ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and is hardened as one flat level. A chip holds 80 copies, so area is the main cost after timing.
+
+The bank count is the parameter ``NUM_BANKS`` of the top (8 to 10, 10 as built). Fewer banks reduce capacity, never the lookup rate.
+
+This document is the specification. Ports and registers are listed in :doc:`interface`, the design review in :doc:`design_review`.
+
+Pipeline
+--------
+
+A lookup passes eight register stages, E0 to E7. Its key is sampled by the capture register at edge t (E0) and its result is launched by the output register at edge t+7, so the receiver samples the result at edge t+8. The latency is 8 cycles. A lookup on a slipped bus runs every stage one cycle later (latency 9).
+
+======== ============== ==============================================================================================
+Register Stage          Work in the cycle before the edge
+======== ============== ==============================================================================================
+E0       capture        key, valid and table ID registered at the ports, with a one-entry skid per bus
+E1       hash           mapping entry of the table read, key masked to the table's width, one row per way hashed,
+                        bank masks and legality decoded
+E2       grant          scheduler grants key banks for SRAM edge E3 and action banks for SRAM edge E6
+E3       key read       key words, rows and entry operations cross to the banks, each granted SRAM captures its row,
+                        and the expected key word is registered beside the bank
+E4       compare        SRAM word against the expected word, registered beside the bank
+E5       merge          compares ANDed across each way's key columns, first hitting way chosen, entry address and
+                        action row formed
+E6       action read    action row crosses to the hitting way's action banks, which capture it
+E7       result         SRAM data passes the result crossbar into the output registers
+======== ============== ==============================================================================================
+
+Key read, compare, merge and action read are in sequence because the action row depends on which way hit. The stages that carry data across the die (E3, E6, E7) have a whole cycle for wire. The result stage is the longest, at about 770 ps at SS: SRAM clock to data with derate 252 ps, 290 um of buffered M6 235 ps, fan-out and a 10:1 select 200 ps, setup and uncertainty 80 ps.
+
+Tables and entries
+------------------
+
+The block holds 16 logical tables. A logical table is a grid of banks whose rows are hash ways (1 to 4) and whose columns are key words (1 or 2) followed by action words (0, 1, 2 or 4). Its mapping entry holds:
+
+================ ======================================================================================
+Field            Meaning
+================ ======================================================================================
+enable           lookups of a disabled table return a miss
+key_words        1 or 2 key words per entry (56 or 120 key bits)
+ways             1 to 4 hash ways
+action_words     0, 1, 2 or 4 action words per entry
+version          7-bit table version, stored in every entry
+row_size         rows per way, 32, 64, 128 or 256
+row_base         first row of the table in its banks, aligned to row_size (lower bits ignored)
+bank(w, slot)    bank number of each cell: way w (0 to 3), slot 0 and 1 for key words, 2 to 5 for action words
+================ ======================================================================================
+
+The register layout is given in :doc:`interface`. A cell is used when its way is below ``ways`` and its slot is a key slot below ``key_words`` or an action slot 2+k with k below ``action_words``. A table is legal when every used cell names a bank below ``NUM_BANKS`` and no two used cells name the same bank. Two tables may share a bank in disjoint row ranges. The mapping does not check that the row ranges are disjoint.
+
+Entry format
+^^^^^^^^^^^^
+
+Each entry occupies one row in each bank of its way. A two-word key keeps key bits 63:0 in its first key word. The entry's last key word holds the valid bit in bit 63, the version in bits 62:56 and, in bits 55:0, key bits 119:64 for a two-word key or key bits 55:0 for a one-word key. Key bits above the table's width (bits 119:56 for a one-word key) are ignored by the hash and the compare. Action words are stored as they are returned.
+
+The expected word of key slot c is formed from the lookup's key in the same layout, with the valid bit set and the table's version. An entry hits in way w when, for every key slot c below ``key_words``, the word at the way's row in bank(w, c) equals the expected word of slot c.
+
+Hash
+^^^^
+
+The hash is an H3 family, one fixed 120 x 8 bit matrix per way. Bit j of the hash of way w is the exclusive OR of the masked key ANDed with the 120-bit row Q(w, j). The masked key is the key with bits 119:56 cleared for a one-word key. Q is generated by a 32-bit xorshift generator with seed ``32'h2545F491``. Each step sets x = x ^ (x << 13), then x = x ^ (x >> 17), then x = x ^ (x << 5), all modulo 2^32. For w from 0 to 3, for j from 0 to 7, for k from 0 to 3, one step is taken and x is placed in bits 32k+31:32k of Q(w, j). Bits above 119 are dropped. The first row, Q(0, 0), is ``120'h17462664e1b3ac8b9a74abe124b63a``.
+
+The row of way w is ``(row_base & ~(row_size - 1)) | (hash(w) & (row_size - 1))``.
+
+Results
+^^^^^^^
+
+When several ways hit, the lowest way wins. The result of a hit in way w at row r has:
+
+- ``res_hit`` set and ``res_error`` clear;
+- ``res_entry`` equal to bank(w, 0) in bits 11:8 and r in bits 7:0;
+- in action slot k (bits 64k+63:64k of the bus's 256 bits) the word at row r of bank(w, 2+k) for k below ``action_words``, and zero in the other slots.
+
+A miss has ``res_hit``, ``res_error``, ``res_entry`` and ``res_action`` all zero. A lookup of a disabled table is a miss and uses no bank. A lookup of an enabled table that is not legal uses no bank and returns ``res_error`` set with the other fields zero. A lookup that is not served (see below) returns the same. Every lookup gives exactly one result, with ``res_valid`` high for one cycle. While ``res_valid`` is low, the other result outputs of that bus hold the last result. After a core reset ``res_hit`` and ``res_error`` are zero, and ``res_entry`` and ``res_action`` are undefined until the first result.
+
+A lookup uses the mapping as it stands when the lookup enters E1, and keeps it to its result.
+
+Bank scheduling
+---------------
+
+Each bank does one thing at each SRAM edge: a key read, an action read, an entry operation, or nothing. SRAM edge s is the E3 edge of the lookups granted for it. The grant for edge s is decided in the cycle that ends at edge s-1 (the grant cycle for s) and registered at E2.
+
+A lookup granted for edge s reads its key banks at s and holds the action banks of all its ways for edge s+3, because the hitting way is not known at the grant. It takes all of its banks or none. Only the hitting way's action banks are read at s+3. A missed lookup reads no action bank.
+
+The grant cycle for edge s serves, in this order, each taking only the banks that the earlier ones left free:
+
+1. the action reads and entry operations claimed for s by earlier grant cycles;
+2. the head of the entry queue, if it has lost 16 grant cycles, which claims its bank for s+3;
+3. the lookups of slipped buses, lower bus first;
+4. the other lookups, lower bus first;
+5. the head of the entry queue, for s.
+
+A lookup of step 3 or 4 fits when its key banks are free at s and its action banks are free at s+3. A lookup of step 4 that does not fit is deferred: it stays in E1 for one more cycle, its bus slips, and it is tried again in the next grant cycle as a lookup of a slipped bus. A lookup of step 3 that does not fit is not served. It passes the remaining stages with no bank, and its result has ``res_error`` set. Four lookups whose tables use disjoint banks always fit, so the sustained rate is four lookups per cycle, 4 per ns at 1.0 GHz. Two tables sharing a bank, or two buses looking up one table, cost a one-cycle deferral when they meet in one grant cycle.
+
+Bus slip
+^^^^^^^^
+
+Each lookup in E1 carries a late bit. A lookup that is deferred, and every lookup that enters E1 while the bus is slipped, is late, and late lookups are the lookups of step 3. When a lookup is deferred, the bus's next lookup (which was in E0) moves to the skid instead of E1, and the bus is slipped. While the bus is slipped, E1 is loaded from the skid and the skid from E0, so every later lookup of that bus runs one cycle late. When the skid holds no valid key at the moment E1 is loaded, E1 is loaded from E0 instead, the bus is no longer slipped, and the lookup entering E1 is not late. A bus therefore never has two lookups in one stage, and results leave in key order.
+
+Entry queue
+^^^^^^^^^^^
+
+Entry writes and reads arrive over the register port and wait in a queue of four operations, done in order. An operation names a bank and a row, and a write carries 64 bits of data. The oldest operation is the head.
+
+An operation pushed at edge p is the head from the grant cycle that begins at p. If an earlier operation is still queued, it is the head instead from the grant cycle after the one for that operation's SRAM edge, so operations reach the SRAM in order. In each grant cycle the head takes part in step 5. Once it has lost 16 grant cycles, it claims its bank for s+3 in step 2 of the next grant cycle, which always succeeds, and takes part in no further step. An operation leaves the queue at the end of the grant cycle for its SRAM edge, and the edge of that grant cycle registers it for the bank. The wait at the head is therefore at most 20 cycles from the head's first grant cycle to its SRAM edge. An operation whose bank is at or above ``NUM_BANKS`` is taken in step 5 of its first grant cycle without any access, and a read of it returns zero.
+
+A lookup sees every write done at an earlier SRAM edge. A key read or action read and a write to the same row in the same bank never meet at one edge.
+
+A write is acknowledged on the register port when it is queued. A read is acknowledged with its data, which is registered at the edge after its SRAM edge. While the queue holds four operations, a register access that would add one waits.
+
+Counters
+^^^^^^^^
+
+A 16-bit error counter counts the results with ``res_error`` set, and a 16-bit deferral counter counts deferred lookups. Both count at the edge after the E2 edge of the grant cycle in which the lookup is decided, wrap at 2^16, and are cleared by a core reset and by a write to their register.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` (125 MHz), asynchronous to ``clk``. A transfer is a four-phase handshake on the port. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` with ``reg_rdata`` valid and holds both until it sees ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. Registers are listed in :doc:`interface`.
+
+Register domain
+^^^^^^^^^^^^^^^
+
+The register-domain controller has three states and samples the port inputs at each ``reg_clk`` edge.
+
+- Idle: with ``reg_req`` high, an access to the reset flag register is done at this edge, ``reg_rdata`` is loaded and ``reg_ack`` rises (state Ack). An access to any other address starts a core transfer when the synchronized core-reset level is low and the synchronized core acknowledge is low. The address, write flag and write data are loaded into hold registers and the request level to the core rises (state Core). Otherwise the controller waits in Idle.
+- Core: when the synchronized core acknowledge is high, ``reg_rdata`` is loaded from the core's read data, ``reg_ack`` rises and the request level falls (state Ack).
+- Ack: when ``reg_req`` is low, ``reg_ack`` falls (state Idle). ``reg_rdata`` holds its value.
+
+Core side
+^^^^^^^^^
+
+The request level reaches the core through a two-flop synchronizer. The core acts on a transfer at the first ``clk`` edge at which the synchronized request is high, its acknowledge is low and the core is not in reset. At that edge a register write takes effect, a register read loads the core's read data register, and the acknowledge rises. An entry write is pushed into the queue at that edge if the queue has room, with the data of the entry address and write data registers at that moment, and the acknowledge rises. A write of the entry command register with the queue full, or an entry read, waits in the core. An entry read is pushed at the first such edge with room, and its acknowledge rises with the read data at the edge after its SRAM edge. The core acknowledge reaches the register domain through a two-flop synchronizer.
+
+The core acknowledge falls at the first ``clk`` edge at which the synchronized request is low. A core reset does not clear it.
+
+Clocks, resets and modes
+------------------------
+
+=========== =========== ===================================================== ========================================
+Clock       Port        Period                                                Domain
+=========== =========== ===================================================== ========================================
+core        ``clk``     1.0 ns in func, 10 ns in shift                        all but the register-domain controller
+register    ``reg_clk`` 8.0 ns in func, 10 ns in shift                        register-domain controller, reset flag
+=========== =========== ===================================================== ========================================
+
+The two clocks are asynchronous. Only single-bit levels cross, each through a two-flop synchronizer: the request level, the core acknowledge and the core-reset level. Address, write data and read data are held stable while they cross and are used only once the synchronized level has changed. Crossing paths are bounded by one core period (``set_max_delay -ignore_clock_latency``) with hold false.
+
+Resets
+^^^^^^
+
+Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``, asserted asynchronously and released through a two-flop reset synchronizer in its own domain. The logic behind a synchronizer uses synchronous reset, because ASAP7's scan flops have no asynchronous reset. If a reset input rises between edges k-1 and k of its clock, the synchronizer releases at edge k+1, and the logic behind it samples its first inputs at edge k+2.
+
+Both resets must be asserted together at power-up for at least four cycles of each clock.
+
+A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. Keys are ignored while the core is in reset, and no result is valid during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The register domain sees the core's reset level through a synchronizer. It starts no transfer into the core while that level is high, and the reset flag is set while it is high. A transfer started just before the core reset is carried out once after the reset. One completed just before the reset ends normally, and the reset then undoes its effect. The reset flag tells software to reload the mapping.
+
+A reset of the register port alone clears the controller, ``reg_ack`` and ``reg_rdata`` and sets the reset flag. Lookups keep running. A transfer already acted on in the core completes there, and the core acknowledge falls when the synchronized request falls. A transfer whose request falls before the core acts on it is not carried out. The controller starts its next core transfer only after the synchronized core acknowledge is low.
+
+Scan and clock gating
+^^^^^^^^^^^^^^^^^^^^^
+
+Modes are ``func`` and ``shift``. Full scan replaces every flop but the first stages of the synchronizers and the reset synchronizers, with 16 chains in the core domain (``scan_in[15:0]`` to ``scan_out[15:0]``) and one in the register domain (``scan_in[16]`` to ``scan_out[16]``), balanced within 5 % and stitched by placement. ``scan_en`` is held at 1 in shift and 0 in func. Clock gates are ICG cells behind a wrapper with their test enable on ``scan_en``. Every pipeline register group with a valid, the mapping table words, the bank compare registers and the output registers are gated. Every clock gate whose group holds a flop with a reset value is enabled while its domain's reset is asserted, so that the reset reaches those flops. The SRAM wrapper holds ``ce_in`` and ``we_in`` low while ``scan_en`` is high, so shifting never writes a bank.
+
+Floorplan
+---------
+
+The outline is a 2.4:1 rectangle with its long side east-west, sized at RTL freeze for 48 % utilization of the core by synthesized standard cells and SRAMs. With the plan's estimate of about 6,500 um2 of cells and 7,022 um2 of SRAM (ten macros of 16.72 x 42.0 um), the core is about 260 x 108 um.
+
+::
+
+    N  | west band | N0> <N1   N2> <N3   N4>  | east band |
+       |           |      middle band          |           |
+    S  |           | S0> <S1   S2> <S3   S4>  |           |
+
+The SRAMs stand unrotated, five along the north core edge and five along the south, flush with the edge. Their signal pins are all on one 42 um side on M4, so they are placed as mirrored pairs whose pin sides face a shared channel of about 20 um, where the two banks' slices sit. The field of SRAMs (about 144 um wide) lies against the west band (about 45 um), which takes capture, hash, scheduler and register port. The mapping tables, entry queue and merge units sit in the middle band, about 24 um tall between the SRAM rows. The east band (about 70 um) takes the result crossbar and the output registers, because 640 action bits fan out to 1,024 output bits there. No region may exceed 55 % cell density at placement.
+
+Key buses, register port, clocks, resets, ``scan_en`` and ``scan_in`` are on the west edge. Results and ``scan_out`` are on the east edge. Pins are on M4 and M6. Signals route on M1 to M7. East-west buses cross the SRAM field on M6, above the SRAMs' M4 obstructions. Power straps are on M8 and M9 only, with a VDD and a VSS M9 strap across every SRAM, and reach the cell rails and the SRAMs' M4 supply stripes through stacked vias. The block is fed over its M9 pins. Static IR drop must stay within 3 % per rail with each SRAM at 3 mW.
+
+Budgets
+-------
+
+============ =========================================== ================================================================
+Item         Target                                      How it is held
+============ =========================================== ================================================================
+latency      at most 9 cycles without contention         8 register stages, 9 while slipped, measured by the testbench
+rate         4 lookups per ns on disjoint banks          grant of four lookups per cycle, measured by the workload run
+setup        1.0 ns at SS, 30 ps uncertainty, 5 % OCV    stages of one cycle, wire stages on their own
+hold         8 ps uncertainty at FF                      hold buffers on SRAM inputs with short wires (50 ps SRAM hold)
+port budgets 400 ps in, 450 ps out, 4 ns register port   capture and output registers beside their edges
+SRAM timing  218 ps clock to data plus 10 % derate       typical view only, so every SRAM figure is an estimate
+SLVT         at most 32 % of cells                       counted by the project's own script
+IR drop      3 % per rail                                M8 and M9 straps
+============ =========================================== ================================================================
