@@ -1,7 +1,7 @@
 Interface
 =========
 
-The block has four key buses and the register port on its west edge and four result buses on its east edge. Bus b of a packed port uses bits [b*W+W-1 : b*W], where W is the port's width per bus. Timing of the pipeline and the register port is given in :doc:`plan`.
+The block has four key buses and the register port on its west edge and four result buses on its east edge. Bus b of a packed port uses bits [b*W+W-1 : b*W], where W is the port's width per bus. Timing of the pipeline and the register port is given in the specification.
 
 Ports
 -----
@@ -37,7 +37,7 @@ Results on a bus hold their values while ``res_valid`` is low. The key buses hav
 Registers
 ---------
 
-Registers are 32 bits wide. Unused bits read as zero and are ignored on write. An address with no register reads as zero, ignores writes and is acknowledged. All registers but the reset flag are in the core and are reached through the crossing described in :doc:`plan`.
+Registers are 32 bits wide. Unused bits read as zero and are ignored on write. An address with no register reads as zero, ignores writes and is acknowledged. All registers but the reset flag are in the core and are reached through the crossing described in the specification.
 
 ========== ================ ====== =============================================================================
 Address    Name             Access Content

@@ -5,7 +5,7 @@ Table mapping crossbar
 
 The bank count is the parameter ``NUM_BANKS`` of the top (8 to 10, 10 as built). Fewer banks reduce capacity, never the lookup rate.
 
-This document is the specification. Ports and registers are listed in :doc:`interface`, the design review in :doc:`design_review`.
+This document is the specification. Ports and registers are listed in the Interface document, the design review in the Design review document.
 
 Pipeline
 --------
@@ -48,7 +48,7 @@ row_base         first row of the table in its banks, aligned to row_size (lower
 bank(w, slot)    bank number of each cell: way w (0 to 3), slot 0 and 1 for key words, 2 to 5 for action words
 ================ ======================================================================================
 
-The register layout is given in :doc:`interface`. A cell is used when its way is below ``ways`` and its slot is a key slot below ``key_words`` or an action slot 2+k with k below ``action_words``. A table is legal when every used cell names a bank below ``NUM_BANKS`` and no two used cells name the same bank. Two tables may share a bank in disjoint row ranges. The mapping does not check that the row ranges are disjoint.
+The register layout is given in the Interface document. A cell is used when its way is below ``ways`` and its slot is a key slot below ``key_words`` or an action slot 2+k with k below ``action_words``. A table is legal when every used cell names a bank below ``NUM_BANKS`` and no two used cells name the same bank. Two tables may share a bank in disjoint row ranges. The mapping does not check that the row ranges are disjoint.
 
 Entry format
 ^^^^^^^^^^^^
@@ -118,7 +118,7 @@ A 16-bit error counter counts the results with ``res_error`` set, and a 16-bit d
 Register port
 -------------
 
-The register port runs on ``reg_clk`` (125 MHz), asynchronous to ``clk``. A transfer is a four-phase handshake on the port. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` with ``reg_rdata`` valid and holds both until it sees ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. Registers are listed in :doc:`interface`.
+The register port runs on ``reg_clk`` (125 MHz), asynchronous to ``clk``. A transfer is a four-phase handshake on the port. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` with ``reg_rdata`` valid and holds both until it sees ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. Registers are listed in the Interface document.
 
 Register domain
 ^^^^^^^^^^^^^^^
@@ -153,7 +153,7 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``, asserted asynchronously and released through a two-flop reset synchronizer in its own domain. The logic behind a synchronizer uses synchronous reset, because ASAP7's scan flops have no asynchronous reset. If a reset input rises between edges k-1 and k of its clock, the synchronizer releases at edge k+1, and the logic behind it samples its first inputs at edge k+2.
 
-Both resets must be asserted together at power-up for at least four cycles of each clock.
+Both resets must be asserted together at power-up for at least four cycles of each clock. A core reset must last at least three ``reg_clk`` cycles, so that the register domain sees it.
 
 A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. Keys are ignored while the core is in reset, and no result is valid during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The register domain sees the core's reset level through a synchronizer. It starts no transfer into the core while that level is high, and the reset flag is set while it is high. A transfer started just before the core reset is carried out once after the reset. One completed just before the reset ends normally, and the reset then undoes its effect. The reset flag tells software to reload the mapping.
 

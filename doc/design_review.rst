@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, and F1 to F5 were found while the plan was turned into the specification.
+
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - One table looked up every cycle keeps its action bank claimed at every edge. Entry operations to that bank never run, the queue fills and the register port stops acknowledging.
+     - An entry operation that has lost 16 grant cycles claims its bank three edges ahead, before that grant's lookups. The displaced lookup is deferred, or not served if already late.
+     - ``entry``: writes and reads to a key bank and an action bank of a table looked up every cycle, acknowledge within the bound, lost lookups counted
+   * - R2
+     - serious
+     - Two lookups of one cycle that share an action bank both need it at one fixed action edge, so one was dropped although the bank was idle the cycle before and after.
+     - The action read follows each lookup's own key read by three edges, and the grant is whole or nothing over key and action banks, so a one-cycle deferral resolves the conflict.
+     - ``conflicts``: packed key banks, packed action banks, one table on two and on four buses
+   * - R3
+     - serious
+     - A deferred lookup and the next lookup of its bus met in one stage, with one crossbar path and one merge unit per bus.
+     - A deferral slips the whole bus by one cycle through a one-entry skid until the bus has an idle cycle.
+     - ``conflicts``: deferral followed by back-to-back lookups, with and without an idle cycle
+   * - R4
+     - minor
+     - Per-bank priority with whole-or-nothing grants could give one bank to a lookup that cannot get its other bank.
+     - Requests are decided in the listed order, each taking only the banks left free.
+     - ``conflicts`` and ``random`` against the model
+   * - R5
+     - serious
+     - Ten register stages put the result ten cycles after the key, against a bound of nine.
+     - Eight stages, nine while slipped. SRAM data passes the result crossbar straight into the output registers.
+     - ``workload``: FIGURE latency_cycles; placed timing of the result stage at SS
+   * - R6
+     - serious
+     - The east band held the 14,000-cell result crossbar at 40 % density with the west band at 50 %.
+     - The SRAM field lies against the west band and the spare width goes east. No region above 55 % at placement.
+     - Regional density and congestion at the first placement, in runs/
+   * - R7
+     - minor
+     - SRAM inputs driven from the middle band see about 54 ps of data delay at FF against 63 ps of hold.
+     - Hold buffers on those inputs are planned.
+     - Hold at FF after the clock tree and at sign-off
+   * - R8
+     - serious
+     - A gated group whose gate opens only on a write sees no clock during a synchronous reset, so a table stays enabled.
+     - Every clock gate whose group holds a flop with a reset value is enabled while its domain's reset is asserted.
+     - ``reset_core``: core reset in mid-traffic, lookup in the first cycle after; four-state simulation
+   * - R9
+     - serious
+     - A core reset just after the core raised its acknowledge let reg_ack rise while the reset cleared the write.
+     - No transfer starts while the core is in reset. The core acknowledge falls only with the request. A reset flag records every core reset.
+     - ``reset_core``: core reset at several phases of a register write and read, access in the first cycle after each reset
+   * - F1
+     - serious
+     - After an aged operation claims edge s+3, the next queued operation could win step 5 at edge s+1, so a read queued after a write to the same entry returned the old word.
+     - The next operation becomes the head only after the grant cycle for the claimed operation's edge.
+     - ``entry``: a write and a read of one entry queued back to back under full-rate traffic
+   * - F2
+     - serious
+     - A mapping write to a table with lookups in flight: a lookup that read its grid again after the grant could read banks it was not granted and corrupt another bus's lookup.
+     - A lookup samples the mapping once, as it enters E1, and carries it to its result.
+     - ``mapping``: grid rewritten while lookups of the table are in flight
+   * - F3
+     - serious
+     - A core reset of five cycles falls between two reg_clk edges, so the register domain never sees it. The reset flag stays clear and software keeps using a cleared mapping.
+     - A core reset must last at least three reg_clk cycles.
+     - ``reset_core`` uses resets of that length; the shorter case is a rule on the integrator
+   * - F4
+     - minor
+     - A reset flag kept in the core cannot be read while the core is in reset, because no transfer starts then.
+     - The reset flag is a register-domain register answered without crossing.
+     - ``reset_core``: the flag read while the core is in reset
+   * - F5
+     - minor
+     - The core acknowledge has no reset, so after power-up it is unknown until the cleared request has crossed.
+     - Both resets are asserted together at power-up for at least four cycles of each clock.
+     - Four-state simulation after reset
