@@ -33,4 +33,20 @@ package xbar_pkg;
     logic [WORD_BITS-1:0] data;
   } entry_op_t;
 
+  // key read of one bank: owning bus and way, and whether the bank holds key slot 0
+  typedef struct packed {
+    logic valid;
+    logic [1:0] bus;
+    logic [1:0] way;
+    logic first;
+  } key_tag_t;
+
+  // action read claimed for one bank at s+3
+  typedef struct packed {
+    logic valid;
+    logic [1:0] bus;
+    logic [1:0] way;
+    logic [1:0] slot;
+  } action_tag_t;
+
 endpackage

@@ -1,0 +1,72 @@
+module xbar_capture (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic key_valid,
+  input  logic [3:0] key_table,
+  input  logic [xbar_pkg::KEY_BITS-1:0] key_data,
+  input  logic defer,
+  output logic load_valid,
+  output logic load_late,
+  output logic [3:0] load_table,
+  output logic [xbar_pkg::KEY_BITS-1:0] load_key
+);
+
+  import xbar_pkg::*;
+
+  logic capture_valid_q;
+  logic [3:0] capture_table_q;
+  logic [KEY_BITS-1:0] capture_key_q;
+  logic skid_valid_q;
+  logic [3:0] skid_table_q;
+  logic [KEY_BITS-1:0] skid_key_q;
+
+  // port registers
+  logic capture_clk;
+
+  xbar_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (key_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_table_q <= key_table;
+    capture_key_q <= key_data;
+  end
+
+  always_ff @(posedge clk) begin
+    capture_valid_q <= key_valid & rst_n;
+  end
+
+  // skid
+  // The bus stays slipped exactly while the skid holds a key, so the skid valid is the slip state.
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = capture_valid_q & (defer | skid_valid_q);
+
+  xbar_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_table_q <= capture_table_q;
+    skid_key_q <= capture_key_q;
+  end
+
+  always_ff @(posedge clk) begin
+    skid_valid_q <= skid_load & rst_n;
+  end
+
+  // lookup entering E1
+  assign load_valid = skid_valid_q | capture_valid_q;
+  assign load_late = skid_valid_q;
+  assign load_table = skid_valid_q ? skid_table_q : capture_table_q;
+  assign load_key = skid_valid_q ? skid_key_q : capture_key_q;
+
+endmodule
