@@ -1,0 +1,33 @@
+# synthesis, router, simulator and equivalence checker commands
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+SYNTH_TOOL := gatesyn
+ROUTER_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# $(call synthesize,TOP,OUT_DIR,SDC,FILES)
+synthesize = $(PIN) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# $(call route_step,SCRIPT)
+route_step = $(PIN) $(ROUTER_TOOL) -exit $(1)
+
+# $(call simulate,FILELIST,TOP,SEED)
+simulate = $(PIN) $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# equivalence of a layout netlist with the RTL
+# The checker refuses links and inputs in its working folder, so it runs in the real build folder with the
+# reference, the netlist and the synthesis stages one folder below.
+EQUIV_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+# $(call equivalence,WORK_DIR,TOP,NETLIST,STAGES,FILES)
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/ref
+$(PIN) $(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	--remove-port scan_out --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(5) > $(1)/ref.log 2>&1
+THREADS=$(THREADS) tclsh tools/equivalence.tcl $(1) $(2) $(3) scan_out $(EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+cp -r $(4) $(1)/stages
+cd $(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
+endef
