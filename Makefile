@@ -1,0 +1,95 @@
+BLOCK ?= table_xbar
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(BLOCK)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+include tools/tools.mk
+export THREADS
+
+TOP := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) top)
+RTL := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) files)
+RESETS := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) resets)
+FUNC_SDC := constraints/$(BLOCK).func.sdc
+SDC := constraints/$(BLOCK).common.sdc $(FUNC_SDC) constraints/$(BLOCK).shift.sdc
+SETTINGS := flow/setup.tcl $(wildcard flow/$(BLOCK)/*.tcl)
+STAMPS := $(BUILD)/stamps
+ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+
+.PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds \
+	ci ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE
+all: gds
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so stages are redone
+# on changed content, not on dates.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+$(STAMPS)/floorplan.sum: $(BUILD)/synth/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC)
+$(STAMPS)/power_grid.sum: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
+$(STAMPS)/scan_swap.sum: $(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(SETTINGS)
+$(STAMPS)/global_place.sum: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(SETTINGS)
+$(STAMPS)/place.sum: $(BUILD)/4_global_place.odb flow/place.tcl $(SETTINGS)
+$(STAMPS)/cts.sum: $(BUILD)/5_place.odb flow/cts.tcl $(SETTINGS)
+$(STAMPS)/route.sum: $(BUILD)/6_cts.odb flow/route.tcl $(SETTINGS)
+$(STAMPS)/finish.sum: $(BUILD)/7_route.odb flow/finish.tcl $(SETTINGS)
+
+# synthesis
+synth: $(BUILD)/synth/synth.v
+$(BUILD)/synth/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	$(call synthesize,$(TOP),$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/synth/log.txt
+
+# layout stages, each from the previous stage's database
+define stage
+$(BUILD)/$(2).odb: $(STAMPS)/$(1).sum
+	$$(ROUTER_ENV) NETLIST=$(BUILD)/synth/synth.v $$(call route_step,flow/$(1).tcl) > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
+endef
+$(eval $(call stage,floorplan,1_floorplan))
+$(eval $(call stage,power_grid,2_power_grid))
+$(eval $(call stage,scan_swap,3_scan_swap))
+$(eval $(call stage,global_place,4_global_place))
+$(eval $(call stage,place,5_place))
+$(eval $(call stage,cts,6_cts))
+$(eval $(call stage,route,7_route))
+$(eval $(call stage,finish,8_final))
+
+floorplan: $(BUILD)/2_power_grid.odb
+power-grid: $(BUILD)/2_power_grid.odb
+scan-swap: $(BUILD)/3_scan_swap.odb
+global-place: $(BUILD)/4_global_place.odb
+place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+gds: $(BUILD)/8_final.gds $(BUILD)/layout.png
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds_merge.py
+	python3 flow/gds_merge.py $(PLATFORM_DIR) $(BUILD)/8_final.def $@
+$(BUILD)/layout.png: $(BUILD)/8_final.odb flow/picture.tcl
+	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+
+# checks after global placement
+check-ci: $(BUILD)/4_global_place.odb
+	$(ROUTER_ENV) RESETS="$(RESETS)" $(call route_step,scripts/check_placed.tcl) 2>&1 | tee $(BUILD)/check_placed.log | grep "^check"; \
+	grep -q "^check: PASS" $(BUILD)/check_placed.log
+
+check-floorplan: $(BUILD)/4_global_place.odb
+	$(ROUTER_ENV) $(call route_step,scripts/check_floorplan.tcl) 2>&1 | tee $(BUILD)/check_floorplan.log | grep "^check"; \
+	grep -q "^check: PASS" $(BUILD)/check_floorplan.log
+
+ci-flow: check-ci check-floorplan
+
+eqcheck: $(BUILD)/4_global_place.odb
+	$(call equivalence,$(realpath $(BUILD))/eqcheck,$(TOP),$(BUILD)/4_global_place.v,$(BUILD)/synth/stages,$(RTL))
+
+early: $(BUILD)/4_global_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_global_place.def
+
+ci: ci-flow eqcheck early
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
