@@ -81,6 +81,7 @@ module xbar_entry_queue (
   push_when_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
   pop_when_held: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty && !head_aged);
   claim_when_aged: assert property (@(posedge clk) disable iff (!rst_n) claim == head_aged);
-  claim_issues_later: assert property (@(posedge clk) disable iff (!rst_n) $past(claim, 3) && $past(rst_n, 2) && $past(rst_n) |-> pop);
+  claim_issues_later: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(claim, 3) && $past(rst_n, 2) && $past(rst_n) |-> pop);
 
 endmodule

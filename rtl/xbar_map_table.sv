@@ -24,7 +24,8 @@ module xbar_map_table #(
   map_entry_t [NUM_TABLES-1:0] entries;
   logic enable_data;
 
-  // a core reset clears every enable, so their gates open while it is asserted
+  // The enable bits have gates of their own, opened during a core reset to clear them. The other control
+  // fields sit behind a write-only gate and keep their values through the reset.
   assign enable_data = wr_data[0] & rst_n;
 
   for (genvar t = 0; t < NUM_TABLES; t++) begin : g_table

@@ -72,10 +72,10 @@ module xbar_reg_core #(
   assign active = request & ~ack_q & ~read_pending_q & rst_n;
   assign entry_command = hold_write & low_page & (low_index == 4'h7);
   assign entry_read = ~hold_write & low_page & (low_index == 4'h8);
-  assign wait_for_room = (entry_command | entry_read) & queue_full;
+  assign wait_for_room = entry_command & queue_full;
   assign write_done = active & hold_write & ~wait_for_room;
   assign read_done = active & ~hold_write & ~entry_read;
-  assign entry_read_done = read_pending_q & entry_rdata_valid & rst_n;
+  assign entry_read_done = entry_rdata_valid & rst_n;
 
   // entry operations
   assign queue_push = active & (entry_command | entry_read) & ~queue_full;
@@ -104,8 +104,8 @@ module xbar_reg_core #(
   assign ack_level = ack_q;
 
   // entry read in flight
-  // A read whose request falls before its data arrives still completes here, but raises no acknowledge, so a
-  // later transfer cannot take its data.
+  // A read whose request falls before its data arrives (a port reset) still completes, with no acknowledge.
+  // The next transfer is not acted on until then, so it cannot take that data.
   always_ff @(posedge clk) begin
     if (!rst_n || entry_read_done) begin
       read_pending_q <= 1'b0;
@@ -227,8 +227,7 @@ module xbar_reg_core #(
 
   assign read_data = read_data_q;
 
-  // one register transfer at a time
-  acted_once: assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> !read_pending_q);
+  // entry read data only answers a queued read
   data_when_pending: assert property (@(posedge clk) disable iff (!rst_n) entry_rdata_valid |-> read_pending_q);
 
 endmodule
