@@ -169,7 +169,8 @@ module table_xbar #(
   logic [NUM_BUSES-1:0] lookup_load;
   logic [NUM_BUSES-1:0] lookup_valid;
   logic [NUM_BUSES-1:0] enabled;
-  logic [NUM_BUSES-1:0] legal;
+  logic [NUM_BUSES-1:0] out_of_range;
+  logic [NUM_BUSES-1:0][NUM_BANKS-1:0] bank_shared;
   logic [NUM_BUSES-1:0][NUM_BANKS-1:0] key_used;
   logic [NUM_BUSES-1:0][NUM_BANKS-1:0][1:0] key_way;
   logic [NUM_BUSES-1:0][NUM_BANKS-1:0] key_slot;
@@ -204,7 +205,8 @@ module table_xbar #(
       .key         (load_key[b]),
       .map_entry   (map_entry[b]),
       .enabled     (enabled[b]),
-      .legal       (legal[b]),
+      .out_of_range (out_of_range[b]),
+      .bank_shared  (bank_shared[b]),
       .key_used    (key_used[b]),
       .key_way     (key_way[b]),
       .key_slot    (key_slot[b]),
@@ -241,7 +243,8 @@ module table_xbar #(
     .lookup_load     (lookup_load),
     .lookup_valid    (lookup_valid),
     .enabled         (enabled),
-    .legal           (legal),
+    .out_of_range    (out_of_range),
+    .bank_shared     (bank_shared),
     .key_used        (key_used),
     .key_way         (key_way),
     .key_slot        (key_slot),

@@ -14,14 +14,10 @@ module xbar_capture (
 
   import xbar_pkg::*;
 
+  // port registers
   logic capture_valid_q;
   logic [3:0] capture_table_q;
   logic [KEY_BITS-1:0] capture_key_q;
-  logic skid_valid_q;
-  logic [3:0] skid_table_q;
-  logic [KEY_BITS-1:0] skid_key_q;
-
-  // port registers
   logic capture_clk;
 
   xbar_clock_gate u_capture_gate (
@@ -41,32 +37,39 @@ module xbar_capture (
   end
 
   // skid
-  // The bus stays slipped exactly while the skid holds a key, so the skid valid is the slip state.
+  // The bus stays slipped exactly while the skid holds a key, so the skid valid is the slip state. The skid
+  // contents live in the next-lookup register below.
+  logic skid_valid_q;
   logic skid_load;
-  logic skid_clk;
 
   assign skid_load = capture_valid_q & (defer | skid_valid_q);
-
-  xbar_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_table_q <= capture_table_q;
-    skid_key_q <= capture_key_q;
-  end
 
   always_ff @(posedge clk) begin
     skid_valid_q <= skid_load & rst_n;
   end
 
-  // lookup entering E1
+  // next lookup to enter E1
+  // It is the skid while the bus is slipped and a copy of the port registers otherwise, chosen a cycle early so
+  // that E1 starts from a register and not from a select.
+  logic [3:0] next_table_q;
+  logic [KEY_BITS-1:0] next_key_q;
+  logic next_clk;
+
+  xbar_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (key_valid | skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_table_q <= skid_load ? capture_table_q : key_table;
+    next_key_q <= skid_load ? capture_key_q : key_data;
+  end
+
   assign load_valid = skid_valid_q | capture_valid_q;
   assign load_late = skid_valid_q;
-  assign load_table = skid_valid_q ? skid_table_q : capture_table_q;
-  assign load_key = skid_valid_q ? skid_key_q : capture_key_q;
+  assign load_table = next_table_q;
+  assign load_key = next_key_q;
 
 endmodule

@@ -7,7 +7,8 @@ module xbar_hash #(
   input  logic [xbar_pkg::KEY_BITS-1:0] key,
   input  xbar_pkg::map_entry_t map_entry,
   output logic enabled,
-  output logic legal,
+  output logic out_of_range,
+  output logic [NUM_BANKS-1:0] bank_shared,
   output logic [NUM_BANKS-1:0] key_used,
   output logic [NUM_BANKS-1:0][1:0] key_way,
   output logic [NUM_BANKS-1:0] key_slot,
@@ -106,9 +107,8 @@ module xbar_hash #(
   logic [NUM_BANKS-1:0] action_used_next;
   logic [NUM_BANKS-1:0][1:0] action_way_next;
   logic [NUM_BANKS-1:0][1:0] action_slot_next;
-  logic [NUM_BANKS-1:0] bank_seen;
-  logic [NUM_BANKS-1:0] bank_shared;
-  logic out_of_range;
+  logic [NUM_BANKS-1:0] shared_next;
+  logic out_of_range_next;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : gen_bank
     for (genvar n = 0; n < CELLS; n++) begin : gen_cell
@@ -123,8 +123,6 @@ module xbar_hash #(
     action_used_next = '0;
     action_way_next = '0;
     action_slot_next = '0;
-    bank_seen = '0;
-    bank_shared = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
       for (int w = 0; w < NUM_WAYS; w++) begin
         for (int c = 0; c < NUM_SLOTS; c++) begin
@@ -137,17 +135,47 @@ module xbar_hash #(
             action_way_next[i] = action_way_next[i] | ({2{bank_hit[i][NUM_SLOTS*w+c]}} & 2'(w));
             action_slot_next[i] = action_slot_next[i] | ({2{bank_hit[i][NUM_SLOTS*w+c]}} & 2'(c - 2));
           end
-          bank_shared[i] = bank_shared[i] | (bank_seen[i] & bank_hit[i][NUM_SLOTS*w+c]);
-          bank_seen[i] = bank_seen[i] | bank_hit[i][NUM_SLOTS*w+c];
         end
       end
     end
   end
 
+  // a bank named by two used cells, as a tree of (any, several) pairs over groups of three cells
+  localparam int GROUPS = CELLS / 3;
+
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : gen_shared
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] group_several;
+    logic [GROUPS/2-1:0] pair_any;
+    logic [GROUPS/2-1:0] pair_several;
+    logic [GROUPS/4-1:0] quad_any;
+    logic [GROUPS/4-1:0] quad_several;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+      logic [2:0] hits;
+
+      assign hits = bank_hit[i][3*g +: 3];
+      assign group_any[g] = |hits;
+      assign group_several[g] = (hits[0] & hits[1]) | (hits[0] & hits[2]) | (hits[1] & hits[2]);
+    end
+
+    for (genvar g = 0; g < GROUPS / 2; g++) begin : gen_pair
+      assign pair_any[g] = group_any[2*g] | group_any[2*g+1];
+      assign pair_several[g] = group_several[2*g] | group_several[2*g+1] | (group_any[2*g] & group_any[2*g+1]);
+    end
+
+    for (genvar g = 0; g < GROUPS / 4; g++) begin : gen_quad
+      assign quad_any[g] = pair_any[2*g] | pair_any[2*g+1];
+      assign quad_several[g] = pair_several[2*g] | pair_several[2*g+1] | (pair_any[2*g] & pair_any[2*g+1]);
+    end
+
+    assign shared_next[i] = quad_several[0] | quad_several[1] | (quad_any[0] & quad_any[1]);
+  end
+
   always_comb begin
-    out_of_range = 1'b0;
+    out_of_range_next = 1'b0;
     for (int n = 0; n < CELLS; n++) begin
-      out_of_range = out_of_range | (cell_used[n] & (cell_bank[n] >= BANK_BITS'(NUM_BANKS)));
+      out_of_range_next = out_of_range_next | (cell_used[n] & (cell_bank[n] >= BANK_BITS'(NUM_BANKS)));
     end
   end
 
@@ -160,6 +188,8 @@ module xbar_hash #(
   assign key_word1_next = {map_entry.version, key[KEY_BITS-1:64]};
 
   // E1 register
+  // Legality is registered as its parts and finished in the grant cycle, because the mapping read and the
+  // duplicate search fill this cycle.
   logic lookup_clk;
 
   xbar_clock_gate u_lookup_gate (
@@ -171,7 +201,8 @@ module xbar_hash #(
 
   always_ff @(posedge lookup_clk) begin
     enabled <= map_entry.enable;
-    legal <= ~out_of_range & ~(|bank_shared);
+    out_of_range <= out_of_range_next;
+    bank_shared <= shared_next;
     key_used <= key_used_next;
     key_way <= key_way_next;
     key_slot <= key_slot_next;

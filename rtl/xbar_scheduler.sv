@@ -10,7 +10,8 @@ module xbar_scheduler #(
   output logic [xbar_pkg::NUM_BUSES-1:0] lookup_load,
   output logic [xbar_pkg::NUM_BUSES-1:0] lookup_valid,
   input  logic [xbar_pkg::NUM_BUSES-1:0] enabled,
-  input  logic [xbar_pkg::NUM_BUSES-1:0] legal,
+  input  logic [xbar_pkg::NUM_BUSES-1:0] out_of_range,
+  input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0] bank_shared,
   input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0] key_used,
   input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0][1:0] key_way,
   input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0] key_slot,
@@ -66,12 +67,14 @@ module xbar_scheduler #(
   assign claim = head_aged;
 
   // steps 3 and 4: slipped buses first, then the others, each whole or not at all
+  logic [NUM_BUSES-1:0] legal;
   logic [NUM_BUSES-1:0] request;
   logic [NUM_BUSES-1:0] free;
   logic [NUM_BUSES-1:0][NUM_BUSES-1:0] conflict;
   logic [NUM_BUSES-1:0] granted;
 
   for (genvar b = 0; b < NUM_BUSES; b++) begin : gen_request
+    assign legal[b] = ~out_of_range[b] & ~(|bank_shared[b]);
     assign request[b] = lookup_valid[b] & enabled[b] & legal[b];
     assign free[b] = ~(|(key_used[b] & busy_now)) & ~(|(action_used[b] & busy_later));
     for (genvar a = 0; a < NUM_BUSES; a++) begin : gen_pair
