@@ -199,23 +199,23 @@ module table_xbar #(
     xbar_hash #(
       .NUM_BANKS (NUM_BANKS)
     ) u_hash (
-      .clk         (clk),
-      .scan_en     (scan_en),
-      .load        (lookup_load[b]),
-      .key         (load_key[b]),
-      .map_entry   (map_entry[b]),
-      .enabled     (enabled[b]),
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .load         (lookup_load[b]),
+      .key          (load_key[b]),
+      .map_entry    (map_entry[b]),
+      .enabled      (enabled[b]),
       .out_of_range (out_of_range[b]),
       .bank_shared  (bank_shared[b]),
-      .key_used    (key_used[b]),
-      .key_way     (key_way[b]),
-      .key_slot    (key_slot[b]),
-      .action_used (action_used[b]),
-      .action_way  (action_way[b]),
-      .action_slot (action_slot[b]),
-      .rows        (rows[b]),
-      .key_word0   (key_word0[b]),
-      .key_word1   (key_word1[b])
+      .key_used     (key_used[b]),
+      .key_way      (key_way[b]),
+      .key_slot     (key_slot[b]),
+      .action_used  (action_used[b]),
+      .action_way   (action_way[b]),
+      .action_slot  (action_slot[b]),
+      .rows         (rows[b]),
+      .key_word0    (key_word0[b]),
+      .key_word1    (key_word1[b])
     );
   end
 

@@ -42,7 +42,7 @@ module xbar_bank (
     end
   end
 
-  // E3: expected word beside the bank
+  // E3 expected word and owner
   logic read_valid_q;
   logic [4:0] read_owner_q;
   logic [63:0] expected_q;
@@ -70,7 +70,7 @@ module xbar_bank (
     end
   end
 
-  // E4: compare
+  // E4 compare
   logic compare_valid_q;
   logic [4:0] compare_owner_q;
   logic compare_clk;

@@ -26,7 +26,7 @@ module xbar_hash #(
   localparam int CELLS = NUM_WAYS * NUM_SLOTS;
   localparam int LOW_BITS = 56;
 
-  // H3 rows Q(w, j) at index 8w+j from the xorshift generator, bits above the key unused
+  // H3 rows Q(w, j) at index 8w+j
   function automatic logic [NUM_WAYS*HASH_BITS-1:0][127:0] h3_matrix();
     logic [31:0] x;
     x = 32'h2545F491;
@@ -140,7 +140,7 @@ module xbar_hash #(
     end
   end
 
-  // a bank named by two used cells, as a tree of (any, several) pairs over groups of three cells
+  // banks named by two used cells
   localparam int GROUPS = CELLS / 3;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : gen_shared

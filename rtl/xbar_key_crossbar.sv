@@ -32,7 +32,7 @@ module xbar_key_crossbar #(
 
   import xbar_pkg::*;
 
-  // E2: rows and key words of each bus
+  // E2 rows and key words
   logic [NUM_BUSES-1:0][NUM_WAYS-1:0][7:0] bus_rows;
   logic [NUM_BUSES-1:0][1:0][63:0] words;
 

@@ -19,7 +19,7 @@ module xbar_merge #(
 
   import xbar_pkg::*;
 
-  // E3 and E4: lookup status while its banks read and compare
+  // E3 and E4 lookup status
   logic [1:0] valid_q;
   logic [1:0] error_q;
 

@@ -21,7 +21,8 @@ module xbar_result_crossbar #(
 
   localparam int SLOTS = NUM_BUSES * NUM_ACTION_SLOTS;
 
-  // E6: bank selects of each slot, reloaded every cycle so that an idle slot reads zero
+  // E6 bank selects of each slot
+  // They load every cycle, so a slot that no bank serves reads zero.
   logic [SLOTS-1:0][NUM_BANKS-1:0] slot_select_q;
 
   always_ff @(posedge clk) begin
@@ -32,7 +33,7 @@ module xbar_result_crossbar #(
     end
   end
 
-  // E6: lookup status
+  // E6 lookup status
   logic [NUM_BUSES-1:0] valid_q;
 
   always_ff @(posedge clk) begin
@@ -43,7 +44,7 @@ module xbar_result_crossbar #(
     end
   end
 
-  // E7: output registers, held while no result leaves
+  // E7 output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= '0;

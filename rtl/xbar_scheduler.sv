@@ -48,14 +48,14 @@ module xbar_scheduler #(
   logic [CLAIM_DEPTH-2:0] op_claim_valid_q;
   logic [CLAIM_DEPTH-2:0][BANK_BITS-1:0] op_claim_bank_q;
 
-  // step 1: banks taken at s by earlier claims
+  // banks taken at s by earlier claims (step 1)
   logic [NUM_BANKS-1:0] busy_now;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : gen_busy
     assign busy_now[i] = claim_q[2][i].valid | (op_claim_valid_q[2] & (op_claim_bank_q[2] == BANK_BITS'(i)));
   end
 
-  // step 2: an aged head takes its bank at s+3
+  // aged head claims its bank at s+3 (step 2)
   logic [NUM_BANKS-1:0] head_bank;
   logic [NUM_BANKS-1:0] busy_later;
 
@@ -66,7 +66,7 @@ module xbar_scheduler #(
   assign busy_later = head_bank & {NUM_BANKS{head_aged}};
   assign claim = head_aged;
 
-  // steps 3 and 4: slipped buses first, then the others, each whole or not at all
+  // slipped buses, then the others, each whole or not at all (steps 3 and 4)
   logic [NUM_BUSES-1:0] legal;
   logic [NUM_BUSES-1:0] request;
   logic [NUM_BUSES-1:0] free;
@@ -98,7 +98,7 @@ module xbar_scheduler #(
     end
   end
 
-  // step 5: the head takes its bank at s if nothing above did
+  // queue head for s (step 5)
   logic [NUM_BANKS-1:0] busy_key;
   logic head_issue;
 
@@ -131,7 +131,7 @@ module xbar_scheduler #(
     end
   end
 
-  // E2: lookups leaving the grant
+  // E2 lookup status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= '0;
@@ -142,7 +142,7 @@ module xbar_scheduler #(
     end
   end
 
-  // E2: key read selects of each bank
+  // E2 key read selects
   logic [NUM_BANKS-1:0][15:0] row_select_next;
   logic [NUM_BANKS-1:0][7:0] word_select_next;
 
@@ -159,17 +159,13 @@ module xbar_scheduler #(
     end
   end
 
+  // no reset, because they follow the lookup valids a cycle later
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_select <= '0;
-      word_select <= '0;
-    end else begin
-      row_select <= row_select_next;
-      word_select <= word_select_next;
-    end
+    row_select <= row_select_next;
+    word_select <= word_select_next;
   end
 
-  // E2: entry operation
+  // E2 entry operation
   logic op_clk;
 
   always_ff @(posedge clk) begin
@@ -215,11 +211,20 @@ module xbar_scheduler #(
   end
 
   always_ff @(posedge clk) begin
+    claim_q <= {claim_q[CLAIM_DEPTH-2:0], claim_next};
     if (!rst_n) begin
-      claim_q <= '0;
+      for (int n = 0; n < CLAIM_DEPTH; n++) begin
+        for (int i = 0; i < NUM_BANKS; i++) begin
+          claim_q[n][i].valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       op_claim_valid_q <= '0;
     end else begin
-      claim_q <= {claim_q[CLAIM_DEPTH-2:0], claim_next};
       op_claim_valid_q <= {op_claim_valid_q[CLAIM_DEPTH-3:0], head_aged};
     end
   end
@@ -248,7 +253,7 @@ module xbar_scheduler #(
     end
   end
 
-  // protocol with the entry queue
+  // grant checks
   claim_issues_alone: assert property (@(posedge clk) disable iff (!rst_n) op_claim_valid_q[2] |-> !head_valid);
   for (genvar a = 0; a < NUM_BUSES; a++) begin : gen_check
     for (genvar b = a + 1; b < NUM_BUSES; b++) begin : gen_pair
