@@ -178,9 +178,11 @@ module xbar_scheduler #(
     end
   end
 
+  // The operation registers load whenever a head is offered, not only on a pop, to keep the grant off the gate
+  // enable. Only a popped operation is ever selected.
   xbar_clock_gate u_op_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (head_valid | op_claim_valid_q[2]),
     .test_enable (scan_en),
     .gated_clk   (op_clk)
   );
