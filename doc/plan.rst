@@ -125,14 +125,14 @@ Register domain
 
 The register-domain controller has three states and samples the port inputs at each ``reg_clk`` edge.
 
-- Idle: with ``reg_req`` high, an access to the reset flag register is done at this edge, ``reg_rdata`` is loaded and ``reg_ack`` rises (state Ack). An access to any other address starts a core transfer when the synchronized core-reset level is low and the synchronized core acknowledge is low. The address, write flag and write data are loaded into hold registers and the request level to the core rises (state Core). Otherwise the controller waits in Idle.
+- Idle: with ``reg_req`` high, an access to the reset flag register is done at this edge. ``reg_rdata`` is loaded with the flag as it was before the edge, a write of 1 in bit 0 clears the flag unless a reset sets it at the same edge, and ``reg_ack`` rises (state Ack). An access to any other address starts a core transfer when the synchronized core-reset level is low and the synchronized core acknowledge is low. The address, write flag and write data are loaded into hold registers and the request level to the core rises (state Core). Otherwise the controller waits in Idle.
 - Core: when the synchronized core acknowledge is high, ``reg_rdata`` is loaded from the core's read data, ``reg_ack`` rises and the request level falls (state Ack).
 - Ack: when ``reg_req`` is low, ``reg_ack`` falls (state Idle). ``reg_rdata`` holds its value.
 
 Core side
 ^^^^^^^^^
 
-The request level reaches the core through a two-flop synchronizer. The core acts on a transfer at the first ``clk`` edge at which the synchronized request is high, its acknowledge is low and the core is not in reset. At that edge a register write takes effect, a register read loads the core's read data register, and the acknowledge rises. An entry write is pushed into the queue at that edge if the queue has room, with the data of the entry address and write data registers at that moment, and the acknowledge rises. A write of the entry command register with the queue full, or an entry read, waits in the core. An entry read is pushed at the first such edge with room, and its acknowledge rises with the read data at the edge after its SRAM edge. The core acknowledge reaches the register domain through a two-flop synchronizer.
+The request level reaches the core through a two-flop synchronizer. The core acts on a transfer at the first ``clk`` edge at which the synchronized request is high, its acknowledge is low, no entry read of an earlier transfer is awaiting its data, and the core is not in reset. It acts on each transfer once. At that edge a register write takes effect, a register read loads the core's read data register, and the acknowledge rises. An entry write is pushed into the queue at that edge if the queue has room, with the data of the entry address and write data registers at that moment, and the acknowledge rises. A write of the entry command register with the queue full, or an entry read, waits in the core. An entry read is pushed at the first such edge with room. At the edge after its SRAM edge the read data register and ENTRY_RDATA_HI are loaded, and the acknowledge rises if the synchronized request is still high. A register write leaves the read data register unchanged, so ``reg_rdata`` after a write shows the data of the last read. A write to the counters at an edge at which they would count clears them, and that edge's counts are lost. The core acknowledge reaches the register domain through a two-flop synchronizer.
 
 The core acknowledge falls at the first ``clk`` edge at which the synchronized request is low. A core reset does not clear it.
 
