@@ -18,6 +18,11 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # from the RTL's wrapper. The fractional drives are barred to ease routing, as in the kit's own flow.
 set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Every module keeps its borders, and every cell its module's path in its name, so that the floorplan can
+# find a unit's cells by query. Optimising across the borders moved the mapping tables' read mux into the
+# register port's logic, which then pulled 1,500 wires across the SRAM field.
+set_keep_hierarchy -all
+set_flatten_separator .
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -36,4 +41,4 @@ synthesize -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
