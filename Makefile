@@ -69,8 +69,8 @@ route: $(BUILD)/7_route.odb
 gds: $(BUILD)/8_final.gds $(BUILD)/layout.png
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds_merge.py
 	python3 flow/gds_merge.py $(PLATFORM_DIR) $(BUILD)/8_final.def $@
-$(BUILD)/layout.png: $(BUILD)/8_final.odb flow/picture.tcl
-	BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+$(BUILD)/layout.png: $(BUILD)/8_final.gds flow/picture.py
+	python3 flow/picture.py $(PLATFORM_DIR) $(BUILD)/8_final.gds $@
 
 # checks after global placement
 check-ci: $(BUILD)/4_global_place.odb

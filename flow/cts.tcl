@@ -19,7 +19,20 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# leaf nets of the tree: driven by a tree buffer and loading flops of the SRAMs' own clock net
+# leaf nets of the SRAMs' own ungated tree: driven by a tree buffer, loading flops, and reached from the
+# SRAM's former clock net through buffers alone
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
 dict for {sram root} $sram_clocks {
     set best ""
     set best_distance 0
@@ -33,6 +46,7 @@ dict for {sram root} $sram_clocks {
             if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
         }
         if {$driver eq "" || !$flops || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[tree_root $net] ne [tree_root $root]} continue
         lassign [centre [$driver getBBox]] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -40,7 +54,7 @@ dict for {sram root} $sram_clocks {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "cts: no leaf net near [$sram getName]" }
+    if {$best eq ""} { error "cts: no leaf of [$root getName] near [$sram getName]" }
     [$sram findITerm clk] connect $best
     puts "cts: [$sram getName] on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
 }

@@ -50,32 +50,93 @@ if {[lsort -integer [dict keys $srams]] ne [lsort -integer $expected]} {
     error "floorplan: SRAM banks [lsort -integer [dict keys $srams]], expected $expected"
 }
 
+proc unit_cells {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
 set sram [[dict get $srams [lindex $expected 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
-set field_x [expr {$margin + $::west_band}]
+set west_cells [unit_cells $::west_units]
+set west_band [expr {ceil($::scan_growth * [cell_area $west_cells] / ($::band_density * $core_height) / $::site_width) * $::site_width}]
+set field_x [expr {$margin + $west_band}]
 set pair_pitch [expr {2 * $sram_width + $::pin_channel}]
 set north_y [expr {$margin + $core_height - $sram_height}]
 set south_y $margin
 
-# even slots are mirrored so that their pins face east into the channel, odd slots face west
+# even slots are mirrored so that their pins face east into the channel, odd slots face west; an odd slot
+# stays clear of the next pair after snapping to the site grid
+proc snap {x direction} {
+    expr {[tcl::mathfunc::$direction [expr {$x / $::site_width}]] * $::site_width}
+}
 foreach row [list [list $::north_banks $north_y] [list $::south_banks $south_y]] {
     lassign $row banks y
     set slot 0
     foreach bank $banks {
         set pair [expr {$slot / 2}]
+        set pair_x [snap [expr {$field_x + $pair * $pair_pitch}] ceil]
         if {$slot % 2 == 0} {
-            set x [expr {$field_x + $pair * $pair_pitch}]
+            set x $pair_x
             set orientation MY
         } else {
-            set x [expr {$field_x + $pair * $pair_pitch + $sram_width + $::pin_channel}]
+            set next_pair_x [snap [expr {$field_x + ($pair + 1) * $pair_pitch}] ceil]
+            set x [expr {min([snap [expr {$pair_x + $sram_width + $::pin_channel}] round], [snap [expr {$next_pair_x - $sram_width}] floor])}]
             set orientation R0
         }
-        set x [expr {round($x / $::site_width) * $::site_width}]
         place_macro -macro_name [[dict get $srams $bank] getName] -location [list $x $y] -orientation $orientation -exact
         [dict get $srams $bank] setPlacementStatus FIRM
         incr slot
     }
+}
+
+# bands
+# The units of the settings join a band for global placement. The placer closes a band to all other cells,
+# so bank slices, key crossbar and top-level logic take the channels of the field. The bands are lifted
+# after global placement, so that the clock tree and repairs may use any free site.
+set field_end [expr {$field_x + 2 * $pair_pitch + $sram_width + $::pin_channel}]
+set middle_y0 [expr {$south_y + $sram_height + $::sram_halo}]
+set middle_y1 [expr {$north_y - $::sram_halo}]
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+set bands [dict create \
+    west [list $::west_units [list $margin $margin $field_x $core_y1]] \
+    middle [list $::middle_units [list $field_x $middle_y0 $field_end $middle_y1]] \
+    east [list $::east_units [list $field_end $margin $core_x1 $core_y1]]]
+dict for {band definition} $bands {
+    lassign $definition patterns boxes
+    set region [odb::dbRegion_create $block $band]
+    set area 0.0
+    foreach {x0 y0 x1 y1} $boxes {
+        odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $region $band]
+    set cells {}
+    foreach inst [unit_cells $patterns] {
+        if {[[$inst getMaster] isBlock]} continue
+        $group addInst $inst
+        lappend cells $inst
+    }
+    puts [format "floorplan: %s band from %.1f to %.1f um, %d cells, %.1f um2, %.0f%% of its area" $band \
+        [lindex $boxes 0] [lindex $boxes 2] [llength $cells] [cell_area $cells] [expr {100 * [cell_area $cells] / $area}]]
 }
 
 # rows, taps and keep-outs

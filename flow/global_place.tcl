@@ -111,6 +111,10 @@ foreach inst [$block getInsts] {
 global_connect
 
 global_placement -incremental -timing_driven -routability_driven -density $::place_density
+
+# the bands have done their work; later cells and moves may use any free site
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 detailed_placement
 
 save_stage 4_global_place

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
     set location [$inst getLocation]
     set orientation [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
     dict for {pin net} $connections {
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
     $scan_flop setOrient $orientation
     $scan_flop setLocation {*}$location
     $scan_flop setPlacementStatus $status
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     incr swapped
 }
 global_connect

@@ -33,9 +33,12 @@ proc stage_file {name extension} {
     return [file join $::build_dir $name.$extension]
 }
 
+# The flow leaves scan_en free, so that shift paths get hold repair at the functional clock. Its setup
+# paths at 1 GHz are not timed, because in shift they have 10 ns and in functional mode scan_en is 0.
 proc read_constraints {} {
     set ::scan_en_free 1
     read_sdc constraints/$::design.func.sdc
+    set_false_path -setup -from [get_ports $::scan_enable_port]
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
 }

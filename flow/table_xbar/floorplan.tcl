@@ -8,14 +8,27 @@ set ::height_step 2.16
 
 # SRAM field
 # Five banks line each long edge as mirrored pairs whose pin sides face a channel (N0> <N1 N2> <N3 N4>).
-# The west band keeps capture, hash, scheduler and register port, and the field starts 45 um into the core.
 # The channel behind the fifth bank opens into the east band.
-set ::west_band 45.0
 set ::pin_channel 20.0
 set ::sram_halo 1.0
 set ::bank_pattern {bank[^0-9]*([0-9]+)}
 set ::north_banks {0 1 2 3 4}
 set ::south_banks {5 6 7 8 9}
+
+# bands, by the cells' module paths
+# The west band is as wide as its units need at the band density, scan flops included (1.04 on the
+# synthesized area). At 0.42 it leaves the clock tree and repair room under the 55% limit. The middle band
+# lies between the SRAM rows, and the east band takes the rest of the width. Bank slices stay free, to sit
+# in the channels beside their pins.
+# The mapping tables sit in the west band beside the hash units and the scheduler that read them, since
+# their 1,500 outputs cannot cross the field. The key crossbar, which gathers the entry read data from 640
+# SRAM outputs, and the core side of the register port are left free to settle where their wires are
+# shortest.
+set ::band_density 0.42
+set ::scan_growth 1.04
+set ::west_units {gen_bus*.u_capture* gen_bus*.u_hash* u_scheduler* u_reg_bridge* u_map_table*}
+set ::middle_units {u_entry_queue* gen_merge*}
+set ::east_units {u_result_crossbar*}
 
 # ports
 set ::pin_layers {M4 M6}

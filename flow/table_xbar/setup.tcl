@@ -38,7 +38,7 @@ set ::stage_endpoints {
 set ::clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set ::clock_root_buffer BUFx12f_ASAP7_75t_R
 set ::clock_max_skew 30
-set ::hold_margin 10
+set ::hold_margin 5
 
 # routing
-set ::route_adjustment 0.25
+set ::route_adjustment 0.05

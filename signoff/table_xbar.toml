@@ -1,0 +1,57 @@
+include = "signoff/table_xbar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/table_xbar/synth/synth.v"
+def = "build/table_xbar/8_final.def"
+gds = "build/table_xbar/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/table_xbar.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/table_xbar.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# register port into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_q"]
+reason = "four-phase request level, two-flop synchronizer u_reg_core.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_addr", "u_reg_bridge.hold_write", "u_reg_bridge.hold_wdata"]
+reason = "held stable from before the request rises until the acknowledge returns, and read only behind the synchronized request"
+
+# core back to the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.ack_q"]
+reason = "four-phase acknowledge level, two-flop synchronizer u_reg_bridge.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data_q"]
+reason = "held stable while the acknowledge is high, and loaded only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_q"]
+reason = "the core's released reset tells the register port when it may start a transfer, two-flop synchronizer u_reg_bridge.u_core_reset_sync"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asserted asynchronously and released through the reset synchronizers u_core_reset and u_port_reset"
