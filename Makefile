@@ -78,8 +78,10 @@ check-ci: $(BUILD)/4_global_place.odb
 	grep -q "^check: PASS" $(BUILD)/check_placed.log
 
 check-floorplan: $(BUILD)/4_global_place.odb
-	$(ROUTER_ENV) $(call route_step,scripts/check_floorplan.tcl) 2>&1 | tee $(BUILD)/check_floorplan.log | grep "^check"; \
+	$(ROUTER_ENV) CHECK_STAGE=1_floorplan $(call route_step,scripts/check_floorplan.tcl) 2>&1 | tee $(BUILD)/check_floorplan.log | grep "^check"; \
 	grep -q "^check: PASS" $(BUILD)/check_floorplan.log
+	$(ROUTER_ENV) CHECK_STAGE=4_global_place $(call route_step,scripts/check_floorplan.tcl) 2>&1 | tee $(BUILD)/check_placed_floorplan.log | grep "^check"; \
+	grep -q "^check: PASS" $(BUILD)/check_placed_floorplan.log
 
 ci-flow: check-ci check-floorplan
 

@@ -19,14 +19,24 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $sram_area) / $::utilization}]
 
-# die width over height is the aspect, so the core takes the margin off both sides
+# die width over height is the aspect, so the core takes the margin off both sides; of the row counts
+# near that height, the one whose width for the area gives the aspect best is taken
 set margin $::core_margin
 set a $::die_aspect
-set die_height [expr {(2 * $margin * ($a + 1) + sqrt(pow(2 * $margin * ($a + 1), 2) - 4 * $a * (4 * $margin * $margin - $core_area))) / (2 * $a)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $::height_step) * $::height_step}]
+set ideal [expr {(2 * $margin * ($a + 1) + sqrt(pow(2 * $margin * ($a + 1), 2) - 4 * $a * (4 * $margin * $margin - $core_area))) / (2 * $a) - 2 * $margin}]
+set best_error ""
+foreach offset {-2 -1 0 1 2} {
+    set height [expr {(round($ideal / $::row_height) + $offset) * $::row_height}]
+    set width [expr {round($core_area / $height / $::site_width) * $::site_width}]
+    set error [expr {abs(($width + 2 * $margin) / ($height + 2 * $margin) - $a)}]
+    if {$best_error eq "" || $error < $best_error} {
+        set best_error $error
+        set core_height $height
+        set core_width $width
+    }
+}
 set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($::die_aspect * $die_height / $::site_width) * $::site_width}]
-set core_width [expr {$die_width - 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $sram_area $core_width $core_height $die_width $die_height]
 
@@ -79,7 +89,7 @@ set west_cells [unit_cells $::west_units]
 set west_band [expr {ceil($::scan_growth * [cell_area $west_cells] / ($::band_density * $core_height) / $::site_width) * $::site_width}]
 set field_x [expr {$margin + $west_band}]
 set pair_pitch [expr {2 * $sram_width + $::pin_channel}]
-set north_y [expr {$margin + $core_height - $sram_height}]
+set north_y [expr {floor(($margin + $core_height - $sram_height) / $::pin_pitch) * $::pin_pitch}]
 set south_y $margin
 
 # even slots are mirrored so that their pins face east into the channel, odd slots face west; an odd slot

@@ -1,10 +1,11 @@
-# The core holds the synthesized cells and the ten SRAMs at 48% utilization. Its height is a multiple of
-# 2.16 um, which is both eight rows and 45 M4 tracks, so that SRAMs flush with the core edge keep their M4
-# pins on track.
+# The core holds the synthesized cells and the ten SRAMs at 48% utilization, in whole rows. The margin
+# is 2.16 um, eight rows and 45 M4 tracks, so that the south SRAMs sit on the core edge with their M4
+# pins on track. The north SRAMs sit up to one M4 pitch below the core edge for the same reason.
 set ::utilization 0.48
 set ::die_aspect 2.4
 set ::core_margin 2.16
-set ::height_step 2.16
+set ::row_height 0.27
+set ::pin_pitch 0.048
 
 # SRAM field
 # Five banks line each long edge as mirrored pairs whose pin sides face a channel (N0> <N1 N2> <N3 N4>).
