@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, and F1 to F5 were found while the plan was turned into the specification.
+The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, and F6 came from the first placements.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -84,3 +84,8 @@ Bench runs are named by their ``+test`` argument.
      - The core acknowledge has no reset, so after power-up it is unknown until the cleared request has crossed.
      - Both resets are asserted together at power-up for at least four cycles of each clock.
      - Four-state simulation after reset
+   * - F6
+     - serious
+     - With the mapping tables in the middle band, every lookup's read of all 16 grids crossed the SRAM field, where only M6 runs over the SRAMs. The field's 1,400 to 1,900 horizontal tracks met a demand of 2,300 to 3,700 nets, and global routing overflowed.
+     - The mapping tables move to the west band beside the hash units, and the bands are sized from the synthesized area of their units.
+     - Global routing with no overflow, recorded in runs/

@@ -167,15 +167,17 @@ Modes are ``func`` and ``shift``. Full scan replaces every flop but the first st
 Floorplan
 ---------
 
-The outline is a 2.4:1 rectangle with its long side east-west, sized at RTL freeze for 48 % utilization of the core by synthesized standard cells and SRAMs. With the plan's estimate of about 6,500 um2 of cells and 7,022 um2 of SRAM (ten macros of 16.72 x 42.0 um), the core is about 260 x 108 um.
+The outline is a 2.4:1 rectangle with its long side east-west, sized for 48 % utilization of the core by synthesized standard cells and SRAMs. The core is made of whole rows and sites, and its size is computed by the floorplan script from the synthesized area. The first full synthesis gave 5,931 um2 of standard cells and the ten SRAMs take 7,022 um2 (16.72 x 42.0 um each), which gives a die of about 262 x 109 um.
 
 ::
 
-    N  | west band | N0> <N1   N2> <N3   N4>  | east band |
-       |           |      middle band          |           |
-    S  |           | S0> <S1   S2> <S3   S4>  |           |
+    N  | west band | N0> <N1 N2> <N3 N4> | east band |
+       |           |    middle band      |           |
+    S  |           | S0> <S1 S2> <S3 S4> |           |
 
-The SRAMs stand unrotated, five along the north core edge and five along the south, flush with the edge. Their signal pins are all on one 42 um side on M4, so they are placed as mirrored pairs whose pin sides face a shared channel of about 20 um, where the two banks' slices sit. The field of SRAMs (about 144 um wide) lies against the west band (about 45 um), which takes capture, hash, scheduler and register port. The mapping tables, entry queue and merge units sit in the middle band, about 24 um tall between the SRAM rows. The east band (about 70 um) takes the result crossbar and the output registers, because 640 action bits fan out to 1,024 output bits there. No region may exceed 55 % cell density at placement.
+The SRAMs stand unrotated, five along the north core edge and five along the south, flush with the edge. Their signal pins are all on one 42 um side on M4, so they are placed as mirrored pairs whose pin sides face a shared channel of about 20 um, where the two banks' slices sit. The field of SRAMs lies against the west band, which takes capture, hash, scheduler, register port and the mapping tables. The entry queue and merge units sit in the middle band between the SRAM rows. The east band takes the result crossbar and the output registers, because 640 action bits fan out to 1,024 output bits there. The bands' widths are derived by the floorplan script from the synthesized area of their units, at 42 % density in the west band and 30 % in the east band, and came out at about 77 um and 37 um. The bands guide global placement only and are lifted before legalization. No region may exceed 55 % cell density at placement.
+
+The mapping tables are in the west band, not between the SRAM rows, because every lookup reads all 16 tables' grids in the hash units. In the middle band that put 1,200 to 1,500 wires across the SRAM field, where only M6 runs over the SRAMs, and global routing overflowed.
 
 Key buses, register port, clocks, resets, ``scan_en`` and ``scan_in`` are on the west edge. Results and ``scan_out`` are on the east edge. Pins are on M4 and M6. Signals route on M1 to M7. East-west buses cross the SRAM field on M6, above the SRAMs' M4 obstructions. Power straps are on M8 and M9 only, with a VDD and a VSS M9 strap across every SRAM, and reach the cell rails and the SRAMs' M4 supply stripes through stacked vias. The block is fed over its M9 pins. Static IR drop must stay within 3 % per rail with each SRAM at 3 mW.
 
