@@ -28,11 +28,24 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "table_xbar_tb",
-    "files": ["model/table_xbar_model.sv", "tb/table_xbar_tb.sv"],
+    "files": ["model/table_xbar_model.sv", "tb/fakeram_256x64.sv", "tb/table_xbar_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +reg_period_ns=2.0",
+      "+test=conflicts +reg_period_ns=2.0",
+      "+test=entry +reg_period_ns=1.3",
+      "+test=registers",
+      "+test=registers +reg_period_ns=5.3 +reg_phase_ns=1.1",
+      "+test=reset_core +reg_period_ns=2.0",
+      "+test=reset_port +reg_period_ns=2.0",
+      "+test=mapping +reg_period_ns=2.0",
+      "+test=random +seed=1 +reg_period_ns=2.0",
+      "+test=random +seed=2 +reg_period_ns=3.1",
+      "+test=random +seed=3 +reg_period_ns=1.7",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/table_xbar_model.sv",

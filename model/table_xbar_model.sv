@@ -569,6 +569,7 @@ module table_xbar_model
     bit in_reset;
     bit request_seen;
     bit ack_before;
+    core_wait_t wait_before;
     int room;
     bit [BUSES-1:0] moves;
     bit [31:0] read_value;
@@ -577,6 +578,7 @@ module table_xbar_model
     in_reset = !core_rst_s2;
     request_seen = req_s2;
     ack_before = core_ack;
+    wait_before = core_wait;
     room = QUEUE_DEPTH - queue.size();
     req_s2 = req_s1;
     req_s1 = req_level;
@@ -600,10 +602,8 @@ module table_xbar_model
         core_rdata_known = read_known;
         rdata_hi = read_data[63:32];
         rdata_hi_known = read_known;
-        if (core_wait == CORE_WAIT_DATA) begin
-          core_ack = 1'b1;
-          core_wait = CORE_IDLE;
-        end
+        core_ack = request_seen;
+        core_wait = CORE_IDLE;
         read_returning = 1'b0;
       end
       if (op_registered && !op_next.write) begin
@@ -656,18 +656,16 @@ module table_xbar_model
         stage_e0[b] = captured;
       end
 
-      // register transfer from the register domain
-      if (core_wait == CORE_WAIT_ROOM && !request_seen) begin
-        core_wait = CORE_IDLE;
-      end else if (core_wait == CORE_WAIT_ROOM && room > 0) begin
+      // register transfer from the register domain, acted on once even if its request falls meanwhile
+      if (core_wait == CORE_WAIT_ROOM && room > 0) begin
         queue.push_back(entry_op(hold_write));
         if (hold_write) begin
           core_wait = CORE_IDLE;
-          core_ack = 1'b1;
+          core_ack = request_seen;
         end else begin
           core_wait = CORE_WAIT_DATA;
         end
-      end else if (core_wait == CORE_IDLE && request_seen && !ack_before) begin
+      end else if (wait_before == CORE_IDLE && request_seen && !ack_before) begin
         bit [13:0] index;
         index = hold_addr[15:2];
         if (hold_write && index == ADDR_ENTRY_CMD || !hold_write && index == ADDR_RDATA_LO) begin
@@ -717,7 +715,7 @@ module table_xbar_model
         PORT_IDLE:
           if (reg_req && reg_addr[15:2] == ADDR_RESET_FLAG) begin
             out_rdata = {31'b0, reset_flag};
-            out_rdata_known = !reg_write;
+            out_rdata_known = 1'b1;
             if (reg_write && reg_wdata[0]) flag = 1'b0;
             out_ack = 1'b1;
             port_state = PORT_ACK;
@@ -731,7 +729,7 @@ module table_xbar_model
         PORT_CORE:
           if (ack_seen) begin
             out_rdata = core_rdata;
-            out_rdata_known = core_rdata_known && !hold_write;
+            out_rdata_known = core_rdata_known;
             out_ack = 1'b1;
             req_level = 1'b0;
             port_state = PORT_ACK;
