@@ -242,6 +242,7 @@ module table_xbar_model
   bit req_s2 = 1'b0;
   bit core_ack = 1'b0;
   core_wait_t core_wait = CORE_IDLE;
+  bit read_dropped = 1'b0;
   bit [31:0] core_rdata = '0;
   bit core_rdata_known = 1'b0;
   bit core_in_reset;
@@ -469,6 +470,7 @@ module table_xbar_model
     op_registered = 1'b0;
     read_returning = 1'b0;
     core_wait = CORE_IDLE;
+    read_dropped = 1'b0;
     for (int b = 0; b < BUSES; b++) begin
       stage_e0[b] = '0;
       stage_skid[b] = '0;
@@ -602,8 +604,9 @@ module table_xbar_model
         core_rdata_known = read_known;
         rdata_hi = read_data[63:32];
         rdata_hi_known = read_known;
-        core_ack = request_seen;
+        core_ack = request_seen && !read_dropped;
         core_wait = CORE_IDLE;
+        read_dropped = 1'b0;
         read_returning = 1'b0;
       end
       if (op_registered && !op_next.write) begin
@@ -656,12 +659,16 @@ module table_xbar_model
         stage_e0[b] = captured;
       end
 
-      // register transfer from the register domain, acted on once even if its request falls meanwhile
-      if (core_wait == CORE_WAIT_ROOM && room > 0) begin
+      // register transfer from the register domain; a read in flight completes without an acknowledge
+      // once its request has fallen, and an operation waiting for room is dropped with its request
+      if (core_wait == CORE_WAIT_DATA && !request_seen) read_dropped = 1'b1;
+      if (core_wait == CORE_WAIT_ROOM && !request_seen) begin
+        core_wait = CORE_IDLE;
+      end else if (core_wait == CORE_WAIT_ROOM && room > 0) begin
         queue.push_back(entry_op(hold_write));
         if (hold_write) begin
           core_wait = CORE_IDLE;
-          core_ack = request_seen;
+          core_ack = 1'b1;
         end else begin
           core_wait = CORE_WAIT_DATA;
         end

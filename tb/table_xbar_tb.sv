@@ -254,6 +254,34 @@ package table_xbar_tb_pkg;
       program_table(t, m);
     endfunction
 
+    // a table that is legal but for at most one bank named twice or one bank out of range
+    function mapping_t faulty_table();
+      mapping_t m;
+      int cells [$];
+      int order [10];
+      int widths [4];
+      int first;
+      int second;
+      widths = '{0, 1, 2, 4};
+      do begin
+        m = table_shape($urandom_range(1, 2), $urandom_range(1, 4), widths[$urandom_range(3)], 32, 8'h00,
+                        7'($urandom_range(126)));
+        cells.delete();
+        for (int n = 0; n < 24; n++)
+          if (cell_used(m, n / 6, n % 6)) cells.push_back(n);
+      end while (cells.size() > 11);
+      for (int i = 0; i < 10; i++) order[i] = i;
+      order.shuffle();
+      cells.shuffle();
+      for (int i = 0; i < cells.size() && i < 10; i++) m.bank[cells[i] / 6][cells[i] % 6] = 4'(order[i]);
+      first = cells[0];
+      second = cells[cells.size() - 1];
+      if (cells.size() == 11) m.bank[second / 6][second % 6] = m.bank[first / 6][first % 6];
+      else if (cells.size() > 1 && $urandom_range(1) == 0) m.bank[second / 6][second % 6] = m.bank[first / 6][first % 6];
+      else if ($urandom_range(1) == 0) m.bank[first / 6][first % 6] = 4'($urandom_range(10, 15));
+      return m;
+    endfunction
+
     function void random_port_work();
       int t;
       t = $urandom_range(15);
@@ -378,7 +406,7 @@ module table_xbar_tb;
   // clocks
   longint clk_count = 0;
   longint reg_count = 0;
-  longint watchdog_cycles = 60000;
+  longint watchdog_cycles = 20000;
   realtime clk_rise_at = -1.0;
   realtime reg_rise_at = -1.0;
 
@@ -633,10 +661,10 @@ module table_xbar_tb;
     m.bank[0][2] = 8;
     m.bank[0][3] = 9;
     tables.program_table(15, m);
-    tables.add_entries(3, 8);
-    tables.add_entries(7, 6);
-    tables.add_entries(12, 6);
-    tables.add_entries(15, 6);
+    tables.add_entries(3, 6);
+    tables.add_entries(7, 5);
+    tables.add_entries(12, 5);
+    tables.add_entries(15, 5);
     tables.read(REG_STATUS);
     port_flush();
 
@@ -730,6 +758,32 @@ module table_xbar_tb;
     tables.check_counters();
     port_flush();
 
+    // every bank as a shared key bank and as a shared action bank, for every pair of buses
+    for (int half = 0; half < 2; half++) begin
+      int offset;
+      for (int j = 0; j < 5; j++) begin
+        int k;
+        k = 5 * half + j;
+        tables.program_table(3 * j + 1, one_way(k, (k + 1) % 10, 32, 8'h00, 7'(3 * j + 16)));
+        tables.program_table(3 * j + 2, one_way(k, (k + 2) % 10, 32, 8'h20, 7'(3 * j + 17)));
+        tables.program_table(3 * j + 3, one_way((k + 3) % 10, (k + 1) % 10, 32, 8'h40, 7'(3 * j + 18)));
+      end
+      port_flush();
+      offset = 0;
+      for (int j = 0; j < 5; j++)
+        for (int a = 0; a < 4; a++)
+          for (int b = a + 1; b < 4; b++) begin
+            tables.put(a, offset, 3 * j + 1);
+            tables.put(b, offset, 3 * j + 2);
+            tables.put(a, offset + 6, 3 * j + 1);
+            tables.put(b, offset + 6, 3 * j + 3);
+            offset += 12;
+          end
+      settle();
+    end
+    tables.check_counters();
+    port_flush();
+
     // all of it mixed
     for (int b = 0; b < 4; b++) begin
       stream_tables[b] = 16'b1111_1110;
@@ -787,7 +841,10 @@ module table_xbar_tb;
     end
 
     // commands back to back until one waits for room
-    for (int i = 0; i < 9; i++) tables.write(REG_ENTRY_CMD, 0);
+    for (int i = 0; i < 40 && !saw_queue_full; i++) begin
+      tables.write(REG_ENTRY_CMD, 0);
+      port_flush();
+    end
     tables.read(REG_STATUS);
     port_flush();
     while (!queue_quiet()) wait_cycles(8);
@@ -826,13 +883,15 @@ module table_xbar_tb;
     tables.check_counters();
     tables.write(REG_ENTRY_ADDR, 32'hFFFF_FFFF);
     tables.read(REG_ENTRY_ADDR);
+    value = $urandom;
     for (int i = 0; i < 2; i++) begin
-      tables.write(REG_ENTRY_ADDR | 16'(i), $urandom);
-      tables.write(REG_WDATA_LO, $urandom);
-      tables.write(REG_WDATA_HI | 16'h1, $urandom);
+      tables.write(REG_ENTRY_ADDR | 16'(i), value);
+      tables.write(REG_WDATA_LO, ~value);
+      tables.write(REG_WDATA_HI | 16'h1, value);
       tables.read(REG_ENTRY_ADDR);
       tables.read(REG_WDATA_LO | 16'h3);
       tables.read(REG_WDATA_HI);
+      value = ~value;
     end
     tables.entry_valid = '0;
 
@@ -859,10 +918,15 @@ module table_xbar_tb;
       stream_tables[b] = 16'hFFFF;
       stream_percent[b] = 25;
     end
-    for (int t = 0; t < 16; t++)
-      for (int word = 0; word < 4; word++) tables.write(map_addr(t, word), $urandom);
-    for (int t = 0; t < 16; t++)
-      for (int word = 0; word < 4; word++) tables.read(map_addr(t, word) | 16'($urandom_range(3)));
+    // every bit written as 0 and as 1
+    value = $urandom;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < 16; t++)
+        for (int word = 0; word < 4; word++) tables.write(map_addr(t, word), value ^ (32'h9E3779B9 * (4 * t + word)));
+      for (int t = 0; t < 16; t++)
+        for (int word = 0; word < 4; word++) tables.read(map_addr(t, word) | 16'($urandom_range(3)));
+      value = ~value;
+    end
     tables.read(REG_COUNTERS);
     port_flush();
     stop_keys();
@@ -1093,6 +1157,16 @@ module table_xbar_tb;
     hit_percent = '{75, 75, 75, 75};
     drain();
     tables.check_counters();
+
+    // one bank named twice or out of range, at random cells, looked up on every bus
+    for (int round = 0; round < 8; round++) begin
+      for (int t = 0; t < 16; t++) tables.program_table(t, tables.faulty_table());
+      port_flush();
+      for (int t = 0; t < 16; t++)
+        for (int b = 0; b < 4; b++) tables.put(b, 2 * t + b % 2, t);
+      settle();
+    end
+    tables.check_counters();
   endtask
 
   // random tables, traffic and register work
@@ -1133,6 +1207,7 @@ module table_xbar_tb;
   initial begin
     #(0.01);
     power_up();
+    watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" ? 40000 : 15000;
     case (test_name)
       "workload": test_workload();
       "conflicts": test_conflicts();
