@@ -88,12 +88,12 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set west_cells [unit_cells $::west_units]
 set west_band [expr {ceil($::scan_growth * [cell_area $west_cells] / ($::band_density * $core_height) / $::site_width) * $::site_width}]
 set field_x [expr {$margin + $west_band}]
-set pair_pitch [expr {2 * $sram_width + $::pin_channel}]
+set pair_pitch [expr {2 * $sram_width + $::pin_channel + $::sram_gap}]
 set north_y [expr {floor(($margin + $core_height - $sram_height) / $::pin_pitch) * $::pin_pitch}]
 set south_y $margin
 
 # even slots are mirrored so that their pins face east into the channel, odd slots face west; an odd slot
-# stays clear of the next pair after snapping to the site grid
+# keeps the gap to the next pair after snapping to the site grid
 proc snap {x direction} {
     expr {[tcl::mathfunc::$direction [expr {$x / $::site_width}]] * $::site_width}
 }
@@ -108,7 +108,7 @@ foreach row [list [list $::north_banks $north_y] [list $::south_banks $south_y]]
             set orientation MY
         } else {
             set next_pair_x [snap [expr {$field_x + ($pair + 1) * $pair_pitch}] ceil]
-            set x [expr {min([snap [expr {$pair_x + $sram_width + $::pin_channel}] round], [snap [expr {$next_pair_x - $sram_width}] floor])}]
+            set x [expr {min([snap [expr {$pair_x + $sram_width + $::pin_channel}] round], [snap [expr {$next_pair_x - $::sram_gap - $sram_width}] floor])}]
             set orientation R0
         }
         place_macro -macro_name [[dict get $srams $bank] getName] -location [list $x $y] -orientation $orientation -exact

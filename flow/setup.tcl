@@ -41,6 +41,10 @@ proc read_constraints {} {
     set_false_path -setup -from [get_ports $::scan_enable_port]
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
+
+    # the platform gives the supply straps no resistance; these are the extraction rules' values
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc load_stage {name} {

@@ -12,6 +12,10 @@ set ::pin_pitch 0.048
 # The channel behind the fifth bank opens into the east band.
 set ::pin_channel 20.0
 set ::sram_halo 1.0
+
+# Back-to-back banks stand two keep-outs apart. At the 0.02 um that the site grid left, their M4 obstructions
+# broke the metal spacing rule.
+set ::sram_gap 2.0
 set ::bank_pattern {bank[^0-9]*([0-9]+)}
 set ::north_banks {0 1 2 3 4}
 set ::south_banks {5 6 7 8 9}
@@ -37,5 +41,8 @@ set ::west_ports {clk rst_n reg_clk reg_rst_n key_valid* key_table* key_data* re
 set ::east_ports {res_* scan_out*}
 
 # power grid
-set ::strap_width 1.6
+set ::m9_width 1.6
 set ::m9_pitch 10.8
+set ::m9_offset 2.0
+set ::m8_width 0.36
+set ::m8_pitch 5.94
