@@ -32,9 +32,9 @@ $(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC)
 $(STAMPS)/power_grid.sum: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
 $(STAMPS)/scan_swap.sum: $(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(SETTINGS)
-$(STAMPS)/global_place.sum: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(SETTINGS)
+$(STAMPS)/global_place.sum: $(BUILD)/3_scan_swap.odb flow/global_place.tcl flow/scan_chains.tcl $(SETTINGS)
 $(STAMPS)/place.sum: $(BUILD)/4_global_place.odb flow/place.tcl $(SETTINGS)
-$(STAMPS)/cts.sum: $(BUILD)/5_place.odb flow/cts.tcl $(SETTINGS)
+$(STAMPS)/cts.sum: $(BUILD)/5_place.odb flow/cts.tcl flow/scan_chains.tcl $(SETTINGS)
 $(STAMPS)/route.sum: $(BUILD)/6_cts.odb flow/route.tcl $(SETTINGS)
 $(STAMPS)/finish.sum: $(BUILD)/7_route.odb flow/finish.tcl $(SETTINGS)
 

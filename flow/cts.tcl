@@ -59,11 +59,57 @@ dict for {sram root} $sram_clocks {
     puts "cts: [$sram getName] on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
 }
 
+# scan chains in tree order
+# Neighbours in a chain on different leaf buffers saw up to 40 ps of skew and derate between their clocks at
+# the fast corner, and most QN to SI links took hold buffers. The flops of each domain are grouped by leaf
+# net, the groups cut into bands from south to north by their centres and walked west to east, and the
+# sequence is cut into chains of equal length. Only the links between groups then cross leaf buffers.
+source flow/scan_chains.tcl
+set domains [scan_domains]
+set chains {}
+foreach {port count} [list $::core_clock_port $::core_chains $::register_clock_port $::register_chains] {
+    set groups [dict create]
+    foreach flop [dict get $domains $port] {
+        dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    set total [llength [dict get $domains $port]]
+    set centres {}
+    dict for {leaf flops} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 2 }]] / [llength $flops]}]
+        lappend centres [list $leaf $x $y [llength $flops]]
+    }
+    set sequence {}
+    set band {}
+    set taken 0
+    set next_band 1
+    foreach group [lsort -real -index 2 $centres] {
+        lappend band $group
+        incr taken [lindex $group 3]
+        if {$taken >= $next_band * $total / $count || $taken == $total} {
+            foreach member [lsort -real -index 1 $band] {
+                foreach flop [lsort -integer -index 1 [dict get $groups [lindex $member 0]]] {
+                    lappend sequence [lindex $flop 0]
+                }
+            }
+            set band {}
+            while {$next_band * $total / $count <= $taken && $next_band < $count} { incr next_band }
+        }
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend chains [lrange $sequence [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    }
+    puts "scan: [dict size $groups] leaf nets under $port"
+}
+stitch_chains $chains
+puts "scan: chains stitched again, [remove_idle_cells] idle cells removed"
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin 10
+unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement

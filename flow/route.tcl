@@ -9,6 +9,7 @@ global_route -congestion_report_file [stage_file 7_route_congestion rpt]
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
+unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -start_incremental

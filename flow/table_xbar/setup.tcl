@@ -17,8 +17,10 @@ set ::register_chains 1
 set ::scan_enable_port scan_en
 
 # placement
-# The placer's target leaves margin under the 55% that no region may exceed, the east band included.
-set ::place_density 0.50
+# The placer's target leaves margin under the 55% that no region may exceed, the east band included. Setup
+# repair at placement resizes about 3,000 cells up, which took the densest 10.8 um bin from 50% after
+# global placement to 60% at a target of 0.50; 0.46 gave 54%.
+set ::place_density 0.46
 
 # reports: the registers that end each pipeline stage, by instance name
 set ::stage_endpoints {
@@ -39,6 +41,11 @@ set ::clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set ::clock_root_buffer BUFx12f_ASAP7_75t_R
 set ::clock_max_skew 30
 set ::hold_margin 5
+
+# hold repair
+# The delay cells, barred with the fractional drives, are freed for hold repair alone. One HB4xp67 gives the
+# fast-corner delay of two or three BUFx2, and hold cells took under half the area they took as buffers.
+set ::hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set ::route_adjustment 0.05
