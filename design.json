@@ -43,7 +43,7 @@
       "+test=mapping +reg_period_ns=1.3",
       "+test=random +seed=1 +reg_period_ns=2.0",
       "+test=random +seed=2 +reg_period_ns=3.1",
-      "+test=random +seed=3 +reg_period_ns=1.7",
+      "+test=grid +reg_period_ns=1.3",
       "+test=random +seed=4"
     ]
   },

@@ -1169,6 +1169,86 @@ module table_xbar_tb;
     tables.check_counters();
   endtask
 
+  // every table shape with its banks rotated through every cell, then one cell at a time made illegal, with hits
+  // for one key in whichever way holds it
+  function automatic void grid_shape(int shape, output int ways, output int key_words, output int action_words);
+    int shapes [7][3];
+    shapes = '{'{4, 2, 0}, '{4, 1, 1}, '{3, 1, 2}, '{2, 1, 4}, '{2, 2, 2}, '{3, 2, 1}, '{1, 2, 4}};
+    ways = shapes[shape][0];
+    key_words = shapes[shape][1];
+    action_words = shapes[shape][2];
+  endfunction
+
+  task automatic test_grid();
+    mapping_t m;
+    bit [119:0] key;
+    int rows [4];
+    int hit_bank [4];
+    bit distinct;
+    m = table_shape(1, 4, 0, 256, 8'h00, 7'h2A);
+    do begin
+      key = random_key();
+      for (int w = 0; w < 4; w++) rows[w] = int'(row_of(m, w, key));
+      distinct = 1'b1;
+      for (int w = 0; w < 4; w++)
+        for (int v = 0; v < w; v++) if (rows[w] == rows[v]) distinct = 1'b0;
+    end while (!distinct);
+    for (int w = 0; w < 4; w++) begin
+      hit_bank[w] = (3 * w + 1) % 10;
+      for (int bank = 0; bank < 10; bank++)
+        tables.entry_write(bank, rows[w], bank == hit_bank[w] ? key_word(m, 0, key) : {$urandom, $urandom});
+    end
+    tables.keys[1].push_back(key);
+    port_flush();
+
+    for (int shape = 0; shape < 7; shape++)
+      for (int rotation = 0; rotation < 10; rotation++) begin
+        int ways;
+        int key_words;
+        int action_words;
+        int cells [$];
+        int hit_way;
+        int holder;
+        bit [31:0] grid_word;
+        grid_shape(shape, ways, key_words, action_words);
+        m = table_shape(key_words, ways, action_words, 256, 8'h00, 7'h2A);
+        for (int n = 0; n < 24; n++)
+          if (cell_used(m, n / 6, n % 6)) cells.push_back(n);
+        foreach (cells[k]) m.bank[cells[k] / 6][cells[k] % 6] = 4'((k + rotation) % 10);
+        // the key cell of one way takes the bank that holds the key word for that way
+        hit_way = rotation % ways;
+        holder = -1;
+        foreach (cells[k]) if (int'(m.bank[cells[k] / 6][cells[k] % 6]) == hit_bank[hit_way]) holder = cells[k];
+        if (holder >= 0) m.bank[holder / 6][holder % 6] = m.bank[hit_way][0];
+        m.bank[hit_way][0] = 4'(hit_bank[hit_way]);
+        tables.program_table(1, m);
+        port_flush();
+        for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
+        settle();
+
+        // one changed named twice or out of range, in the grid word that holds it
+        for (int i = 0; i < 3; i++) begin
+          mapping_t faulty;
+          int changed;
+          int other;
+          changed = cells[$urandom_range(cells.size() - 1)];
+          other = cells[$urandom_range(cells.size() - 1)];
+          faulty = m;
+          faulty.bank[changed / 6][changed % 6] = i == 2 ? 4'($urandom_range(10, 15)) : m.bank[other / 6][other % 6];
+          for (int n = 8 * (changed / 8); n < 8 * (changed / 8) + 8; n++) grid_word[4 * (n % 8) +: 4] = faulty.bank[n / 6][n % 6];
+          tables.write(map_addr(1, 1 + changed / 8), grid_word);
+          port_flush();
+          for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
+          wait_cycles(4);
+          for (int n = 8 * (changed / 8); n < 8 * (changed / 8) + 8; n++) grid_word[4 * (n % 8) +: 4] = m.bank[n / 6][n % 6];
+          tables.write(map_addr(1, 1 + changed / 8), grid_word);
+          port_flush();
+          settle();
+        end
+      end
+    tables.check_counters();
+  endtask
+
   // random tables, traffic and register work
   task automatic test_random();
     bit [15:0] used;
@@ -1207,7 +1287,7 @@ module table_xbar_tb;
   initial begin
     #(0.01);
     power_up();
-    watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" ? 40000 : 15000;
+    watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" || test_name == "grid" ? 40000 : 15000;
     case (test_name)
       "workload": test_workload();
       "conflicts": test_conflicts();
@@ -1216,6 +1296,7 @@ module table_xbar_tb;
       "reset_core": test_reset_core();
       "reset_port": test_reset_port();
       "mapping": test_mapping();
+      "grid": test_grid();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
