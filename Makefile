@@ -18,7 +18,8 @@ STAMPS := $(BUILD)/stamps
 ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds \
-	ci ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE
+	ci ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE \
+	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift
 all: gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so stages are redone
@@ -89,9 +90,42 @@ eqcheck: $(BUILD)/4_global_place.odb
 	$(call equivalence,$(realpath $(BUILD))/eqcheck,$(TOP),$(BUILD)/4_global_place.v,$(BUILD)/synth/stages,$(RTL))
 
 early: $(BUILD)/4_global_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_global_place.def
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --early $(BUILD)/4_global_place.def
 
 ci: ci-flow eqcheck early
+
+# sign-off of the finished layout, then the project's own checks of what sign-off does not measure
+SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+signoff: gds
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k check-own || status=1; \
+	exit $$status
+
+check-own: check-utilization check-density check-chains check-slvt check-scan-shift
+
+# $(call router_check,SCRIPT,STAGE,LOG)
+router_check = $(ROUTER_ENV) CHECK_STAGE=$(2) $(call route_step,$(1)) 2>&1 | tee $(3) | grep "^check"; \
+	grep -q "^check: PASS" $(3)
+
+check-utilization: $(BUILD)/1_floorplan.odb
+	$(call router_check,scripts/check_floorplan.tcl,1_floorplan,$(BUILD)/check_utilization.log)
+
+check-density: $(BUILD)/5_place.odb
+	$(call router_check,scripts/check_floorplan.tcl,5_place,$(BUILD)/check_density.log)
+
+check-chains: $(BUILD)/8_final.odb
+	$(call router_check,scripts/check_floorplan.tcl,8_final,$(BUILD)/check_chains.log)
+
+check-slvt: $(BUILD)/8_final.odb
+	$(call router_check,scripts/check_slvt.tcl,8_final,$(BUILD)/check_slvt.log)
+
+# shifts through every chain of the final netlist, with the lengths that check-chains counted
+check-scan-shift: check-chains
+	tclsh scripts/scan_shift.tcl $(BUILD)/8_final.v $(BUILD)/check_chains.log $(BUILD)/scan_shift
+	$(call simulate,$(BUILD)/scan_shift/files.f,scan_shift_tb,1) > $(BUILD)/scan_shift/log.txt 2>&1; \
+	status=$$?; grep "^scan:\|rror" $(BUILD)/scan_shift/log.txt | tail -20; \
+	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(BUILD)/check_chains.log) passed, 0 failed" $(BUILD)/scan_shift/log.txt
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)

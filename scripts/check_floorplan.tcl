@@ -164,8 +164,9 @@ foreach net_name [expr {$stage eq "1_floorplan" ? {} : {VDD VSS}}] {
     }
 }
 
-if {$stage ne "1_floorplan"} {
-    # cell density in bins of about 10 um, over the room that SRAMs and keep-outs leave
+# cell density in bins of about 10 um, over the room that SRAMs and keep-outs leave, up to detailed placement;
+# later stages hold clock, repair and filler cells
+if {$stage in {4_global_place 5_place}} {
     set bin [ord::microns_to_dbu 10.8]
     set worst 0.0
     set worst_at {}
@@ -188,7 +189,9 @@ if {$stage ne "1_floorplan"} {
     }
     puts [format "check: densest bin %.1f%% at %s" [expr {100 * $worst}] $worst_at]
     if {$worst > 0.55} { fail "density: [format %.3f $worst] at $worst_at over 0.55" }
+}
 
+if {$stage ne "1_floorplan"} {
     # scan chains, each link traced back through buffers to a scan_in port or a flop's QN
     proc source_of {net {inversions_name ""}} {
         if {$inversions_name ne ""} { upvar $inversions_name inversions }
@@ -204,8 +207,8 @@ if {$stage ne "1_floorplan"} {
             if {$driver eq "NULL"} { return "" }
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|HB|INV)} $master]} { return $inst }
-            if {[string match INV* $master]} { incr inversions }
+            if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return $inst }
+            if {[regexp {^(INV|CKINV)} $master]} { incr inversions }
             set net [[$inst findITerm A] getNet]
         }
         return ""

@@ -1,0 +1,28 @@
+# Counts the cells of the super-low threshold flavour in a layout. Taps, fillers and decaps carry no logic
+# and are left out of both counts. Run by the router with CHECK_STAGE set to a stage name.
+source flow/setup.tcl
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_final"}]
+read_db [stage_file $stage odb]
+
+set limit 0.32
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+
+if {!$cells} {
+    puts "check: FAIL no cells in $stage"
+    exit 1
+}
+set share [expr {double($slvt) / $cells}]
+puts [format "check: SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100 * $share}]]
+if {$share > $limit} {
+    puts [format "check: FAIL SLVT share over %.0f%%" [expr {100 * $limit}]]
+} else {
+    puts "check: PASS"
+}
