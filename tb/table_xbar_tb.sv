@@ -1056,6 +1056,19 @@ module table_xbar_tb;
       tables.clear_flag();
       port_flush();
     end
+
+    // a port reset while an entry read waits for its data: the read completes without an acknowledge
+    for (int i = 0; i < 3; i++) begin
+      tables.entry_read(0, 5 + i);
+      wait (model.core_wait == model.CORE_WAIT_DATA);
+      repeat (i) @(negedge reg_clk);
+      #(period_ns * 0.25);
+      port_reset(2 + i);
+      port_flush();
+      tables.read(REG_RDATA_HI);
+      tables.clear_flag();
+      port_flush();
+    end
     tables.entry_valid = '0;
     tables.read(REG_STATUS);
     drain();
@@ -1285,6 +1298,8 @@ module table_xbar_tb;
   endtask
 
   initial begin
+    // the first hash row as the specification gives it
+    if (HASH_ROWS[119:0] != 120'h17462664e1b3ac8b9a74abe124b63a) fail("hash rows differ from the specification");
     #(0.01);
     power_up();
     watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" || test_name == "grid" ? 40000 : 15000;
