@@ -1239,7 +1239,7 @@ module table_xbar_tb;
         for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
         settle();
 
-        // one changed named twice or out of range, in the grid word that holds it
+        // one cell named twice or out of range, in the grid word that holds it
         for (int i = 0; i < 3; i++) begin
           mapping_t faulty;
           int changed;
@@ -1282,7 +1282,7 @@ module table_xbar_tb;
     for (int i = 0; i < 60; i++) begin
       tables.random_port_work();
       if (i % 4 == 3) port_flush();
-      // core resets only with the entry queue idle, where the specification leaves nothing open
+      // core resets only with the entry queue idle, because an operation in flight across a core reset is not defined
       if ($urandom_range(29) == 0) begin
         port_flush();
         while (!queue_quiet()) @(negedge clk);
@@ -1298,7 +1298,7 @@ module table_xbar_tb;
   endtask
 
   initial begin
-    // the first hash row as the specification gives it
+    // first hash row Q(0, 0)
     if (HASH_ROWS[119:0] != 120'h17462664e1b3ac8b9a74abe124b63a) fail("hash rows differ from the specification");
     #(0.01);
     power_up();
