@@ -132,7 +132,7 @@ The register-domain controller has three states and samples the port inputs at e
 Core side
 ^^^^^^^^^
 
-The request level reaches the core through a two-flop synchronizer. The core acts on a transfer at the first ``clk`` edge at which the synchronized request is high, its acknowledge is low, no entry read of an earlier transfer is awaiting its data, and the core is not in reset. It acts on each transfer once. At that edge a register write takes effect, a register read loads the core's read data register, and the acknowledge rises. An entry write is pushed into the queue at that edge if the queue has room, with the data of the entry address and write data registers at that moment, and the acknowledge rises. A write of the entry command register with the queue full, or an entry read, waits in the core. An entry read is pushed at the first such edge with room. At the edge after its SRAM edge the read data register and ENTRY_RDATA_HI are loaded, and the acknowledge rises if the synchronized request is still high. A register write leaves the read data register unchanged, so ``reg_rdata`` after a write shows the data of the last read. A write to the counters at an edge at which they would count clears them, and that edge's counts are lost. The core acknowledge reaches the register domain through a two-flop synchronizer.
+The request level reaches the core through a two-flop synchronizer. The core acts on a transfer at the first ``clk`` edge at which the synchronized request is high, its acknowledge is low, no entry read of an earlier transfer is awaiting its data, and the core is not in reset. It acts on each transfer once, unless a core reset comes before the acknowledge rises. The reset then cancels the transfer's waiting entry read or queued operation, and the core acts on the transfer again after the reset. An entry access that is waiting for room in the queue has not been acted on. At that edge a register write takes effect, a register read loads the core's read data register, and the acknowledge rises. An entry write is pushed into the queue at that edge if the queue has room, with the data of the entry address and write data registers at that moment, and the acknowledge rises. A write of the entry command register with the queue full, or an entry read, waits in the core. An entry read is pushed at the first such edge with room. At the edge after its SRAM edge the read data register and ENTRY_RDATA_HI are loaded, and the acknowledge rises if the synchronized request is still high. A register write leaves the read data register unchanged, so ``reg_rdata`` after a write shows the data of the last read. A write to the counters at an edge at which they would count clears them, and that edge's counts are lost. The core acknowledge reaches the register domain through a two-flop synchronizer.
 
 The core acknowledge falls at the first ``clk`` edge at which the synchronized request is low. A core reset does not clear it.
 
