@@ -204,8 +204,8 @@ package table_xbar_tb_pkg;
       return key;
     endfunction
 
-    // a key at a fixed cycle from now on one bus, with idle cycles before it
-    function void put(int b, int offset, int t, int hits = 70);
+    // idle cycles on one bus up to a fixed cycle from now
+    function void idle_until(int b, int offset);
       key_t k;
       while (script[b].size() < offset) begin
         k.valid = 1'b0;
@@ -214,10 +214,16 @@ package table_xbar_tb_pkg;
         script[b].push_back(k);
       end
       if (script[b].size() > offset) fail("script overlap");
-      k.valid = 1'b1;
-      k.table_id = 4'(t);
-      k.key = pick_key(4'(t), hits);
-      script[b].push_back(k);
+    endfunction
+
+    function void put_key(int b, int offset, int t, bit [119:0] key);
+      idle_until(b, offset);
+      script[b].push_back({1'b1, 4'(t), key});
+    endfunction
+
+    function void put(int b, int offset, int t, int hits = 70);
+      idle_until(b, offset);
+      script[b].push_back({1'b1, 4'(t), pick_key(4'(t), hits)});
     endfunction
 
     function bit scripts_done();
@@ -453,6 +459,7 @@ module table_xbar_tb;
   longint key_cycles [4][$];
   int max_latency = 0;
   int late_results = 0;
+  int bus_errors [4] = '{0, 0, 0, 0};
 
   task automatic compare_results();
     for (int b = 0; b < 4; b++) begin
@@ -474,7 +481,10 @@ module table_xbar_tb;
       int latency;
       if (res_valid[b] !== 1'b1) continue;
       result_count++;
-      if (res_error[b]) error_results++;
+      if (res_error[b]) begin
+        error_results++;
+        bus_errors[b]++;
+      end
       if (res_hit[b]) hit_results++;
       if (clk_count >= window_start && clk_count < window_end) window_results++;
       if (!track_latency) continue;
@@ -755,6 +765,26 @@ module table_xbar_tb;
     for (int i = 0; i < 12; i++)
       for (int b = 0; b < 4; b++) tables.put(b, i, 5);
     settle();
+    tables.check_counters();
+    port_flush();
+
+    // two late lookups on one bank: bus b is deferred by bus a, bus a then by the late bus b, and in the third
+    // grant cycle the late lookups of both meet, where the lower bus wins and the other is not served
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++) begin
+        int errors_a;
+        int errors_b;
+        errors_a = bus_errors[a];
+        errors_b = bus_errors[b];
+        tables.put(a, 0, 1);
+        tables.put(b, 0, 2);
+        tables.put(a, 1, 1);
+        tables.put(b, 1, 2);
+        settle();
+        if (bus_errors[a] != errors_a || bus_errors[b] != errors_b + 1)
+          fail($sformatf("late lookups of buses %0d and %0d: %0d and %0d not served", a, b, bus_errors[a] - errors_a,
+                         bus_errors[b] - errors_b));
+      end
     tables.check_counters();
     port_flush();
 
@@ -1259,6 +1289,28 @@ module table_xbar_tb;
           settle();
         end
       end
+    tables.check_counters();
+    port_flush();
+
+    // every bank as the action bank of every way, with a hit in that way on every bus, one lookup a cycle
+    for (int rotation = 0; rotation < 10; rotation++) begin
+      bit [119:0] way_keys [4];
+      longint hits_before;
+      m = table_shape(1, 4, 1, 256, 8'h00, 7'(100 + rotation));
+      for (int w = 0; w < 4; w++) begin
+        m.bank[w][0] = 4'((rotation + 4 + w) % 10);
+        m.bank[w][2] = 4'((rotation + w) % 10);
+      end
+      tables.program_table(2, m);
+      for (int w = 0; w < 4; w++)
+        do way_keys[w] = random_key(); while (!tables.add_entry(2, w, way_keys[w]));
+      port_flush();
+      hits_before = hit_results;
+      for (int w = 0; w < 4; w++)
+        for (int b = 0; b < 4; b++) tables.put_key(b, 4 * w + b, 2, way_keys[w]);
+      settle();
+      if (hit_results - hits_before != 16) fail($sformatf("%0d hits of 16 in the action way sweep", hit_results - hits_before));
+    end
     tables.check_counters();
   endtask
 
