@@ -1309,7 +1309,8 @@ module table_xbar_tb;
       for (int w = 0; w < 4; w++)
         for (int b = 0; b < 4; b++) tables.put_key(b, 4 * w + b, 2, way_keys[w]);
       settle();
-      if (hit_results - hits_before != 16) fail($sformatf("%0d hits of 16 in the action way sweep", hit_results - hits_before));
+      if (hit_results - hits_before != 16)
+        fail($sformatf("%0d hits of 16 in the action way sweep", hit_results - hits_before));
     end
     tables.check_counters();
   endtask
