@@ -949,10 +949,12 @@ module table_xbar_tb;
       stream_percent[b] = 25;
     end
     // every bit written as 0 and as 1
+    // The grid words go ahead of MAP_CTRL, because the grid is undefined from power-up and a table enabled before
+    // its grid is written gives results that the model cannot know.
     value = $urandom;
     for (int pass = 0; pass < 2; pass++) begin
       for (int t = 0; t < 16; t++)
-        for (int word = 0; word < 4; word++) tables.write(map_addr(t, word), value ^ (32'h9E3779B9 * (4 * t + word)));
+        for (int i = 1; i <= 4; i++) tables.write(map_addr(t, i % 4), value ^ (32'h9E3779B9 * (4 * t + i % 4)));
       for (int t = 0; t < 16; t++)
         for (int word = 0; word < 4; word++) tables.read(map_addr(t, word) | 16'($urandom_range(3)));
       value = ~value;
