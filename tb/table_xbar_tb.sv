@@ -768,8 +768,9 @@ module table_xbar_tb;
     tables.check_counters();
     port_flush();
 
-    // two late lookups on one bank: bus b is deferred by bus a, bus a then by the late bus b, and in the third
-    // grant cycle the late lookups of both meet, where the lower bus wins and the other is not served
+    // late lookups of two buses on one bank
+    // Bus b is deferred by bus a and then bus a by the late bus b, so both are late in the third grant cycle. The
+    // lower bus wins there and the other is not served.
     for (int a = 0; a < 4; a++)
       for (int b = a + 1; b < 4; b++) begin
         int errors_a;
