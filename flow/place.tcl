@@ -1,6 +1,9 @@
 source flow/setup.tcl
 load_stage 4_global_place
 
+# every input meets a buffer first, so that a port never drives logic and hold cells directly
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -11,6 +11,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin $::hold_margin
+
+# A delay cell on a long wire can exceed the slew limit. The buffers of that repair moved hold by up to
+# 26 ps, so hold is repaired once more behind them.
+repair_design
+repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

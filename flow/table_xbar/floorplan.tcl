@@ -41,8 +41,14 @@ set ::west_ports {clk rst_n reg_clk reg_rst_n key_valid* key_table* key_data* re
 set ::east_ports {res_* scan_out*}
 
 # power grid
-set ::m9_width 1.6
-set ::m9_pitch 10.8
-set ::m9_offset 2.0
+set ::m9_width 1.8
+set ::m9_pitch 5.8
 set ::m8_width 0.36
 set ::m8_pitch 5.94
+set ::sram_m8_width 0.34
+set ::sram_m8_stripes 1
+
+# supply bumps
+# Every 25 um along a row, VDD and VSS alternating, gives each rail a bump every 50 um. A bump's pad is 16 um.
+set ::bump_pitch 25.0
+set ::bump_pad 16.0
