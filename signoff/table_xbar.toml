@@ -1,10 +1,13 @@
 include = "signoff/table_xbar.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/table_xbar"
+
 [files]
-synth = "build/table_xbar/synth/synth.v"
-def = "build/table_xbar/8_final.def"
-gds = "build/table_xbar/8_final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/8_final.def"
+gds = "$build/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +20,22 @@ sdc = ["constraints/table_xbar.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The workload run of the bench clocks the register port at 2 ns; power is taken at its signed-off 8 ns.
+# The block is fed over its M9 pins, which the flow draws under the chip's supply bumps.
+[power]
+mode = "func"
+workload = "+test=workload +reg_period_ns=8.0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and the interface ignores its bits 1:0"
 
 # register port into the core
 [[crossing]]
