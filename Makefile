@@ -92,7 +92,9 @@ eqcheck: $(BUILD)/4_global_place.odb
 early: $(BUILD)/4_global_place.odb
 	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --early $(BUILD)/4_global_place.def
 
-ci: ci-flow eqcheck early
+# the checks after global placement run side by side, to keep CI within its ten minutes
+ci: $(BUILD)/4_global_place.odb
+	$(MAKE) --no-print-directory -j 3 ci-flow eqcheck early
 
 # sign-off of the finished layout, then the project's own checks of what sign-off does not measure
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
