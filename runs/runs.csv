@@ -1,0 +1,8 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cell_area_um2,cells,hold_cells,hold_cell_area_um2
+flow2-base,b655a28,8_final,20.58,0.00,8.42,0,4,26984.1,7479.3,49131,5202,422.6
+flow2-run1,b655a28+,8_final,15.49,0.00,8.67,0,14664,26984.1,7438.6,48691,4481,380.6
+flow2-run2,657bfa4+,8_final,20.46,0.00,8.37,0,0,26984.1,7305.0,47424,2791,192.7
+flow2-run3,d4e1994,8_final,21.75,0.00,5.98,0,0,26984.1,7308.5,47644,2823,192.1
+flow2-run4,d4e1994+,6_cts,27.59,0.00,-18.55,,,26984.1,7209.2,46402,1255,104.1
+flow2-run5,bf43511+,8_final,22.06,0.00,12.05,0,0,26984.1,7329.9,48151,2775,193.2
+flow2-run6,bf43511,8_final,20.88,0.00,13.25,0,0,26984.1,7292.1,47477,2206,162.4
