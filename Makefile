@@ -18,7 +18,7 @@ STAMPS := $(BUILD)/stamps
 ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds \
-	ci ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE \
+	ci ci-layout ci-rtl bench reset-xcheck ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE \
 	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift
 all: gds
 
@@ -92,9 +92,25 @@ eqcheck: $(BUILD)/4_global_place.odb
 early: $(BUILD)/4_global_place.odb
 	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --early $(BUILD)/4_global_place.def
 
-# the checks after global placement run side by side, to keep CI within its ten minutes
-ci: $(BUILD)/4_global_place.odb
+# RTL checks: the testbench, its coverage and mutants, and the four-state reset check
+BENCH_OUT ?= build/signoff/$(BLOCK).bench
+bench:
+	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
+
+reset-xcheck:
+	@mkdir -p $(BUILD)
+	$(call reset_xcheck,1) > $(BUILD)/reset_xcheck.log 2>&1; status=$$?; tail -2 $(BUILD)/reset_xcheck.log; \
+	test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(BUILD)/reset_xcheck.log
+
+# the checks after global placement run side by side, and beside the RTL checks, to keep CI near twenty minutes
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-layout ci-rtl
+
+ci-layout: $(BUILD)/4_global_place.odb
 	$(MAKE) --no-print-directory -j 3 ci-flow eqcheck early
+
+ci-rtl:
+	$(MAKE) --no-print-directory -k bench reset-xcheck
 
 # sign-off of the finished layout, then the project's own checks of what sign-off does not measure
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
