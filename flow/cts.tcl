@@ -55,9 +55,28 @@ dict for {sram root} $sram_clocks {
         }
     }
     if {$best eq ""} { error "cts: no leaf of [$root getName] near [$sram getName]" }
-    [$sram findITerm clk] connect $best
-    puts "cts: [$sram getName] on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
+
+    # A leaf that took SRAM pins as well as its flops rose to 149 ps of slew at SS, so each SRAM gets a
+    # buffer of its own beside its pin, fed from the net that feeds the leaf's buffer.
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+    }
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "[$sram getName]_clock_buffer"]
+    set net [odb::dbNet_create $block "[$sram getName]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    set pin_box [[$sram findITerm clk] getBBox]
+    set clearance [ord::microns_to_dbu [expr {$::sram_halo + 1.0}]]
+    set side [expr {[$sram getOrient] in {MY R180} ? 1 : -1}]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + $side * $clearance - ($side < 0 ? [[$buffer getMaster] getWidth] : 0)}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$sram getName] on its own buffer beside the leaf [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
 }
+detailed_placement
 
 # scan chains in tree order
 # Neighbours in a chain on different leaf buffers saw up to 40 ps of skew and derate between their clocks at
