@@ -68,8 +68,11 @@ TNS is 0 in every mode and corner. Power is 68.7 mW, clock skew 63 ps and port s
 
 The 77 clock pins over the slew limit all hang on ``clknet_leaf_37_clk``, which the flow also gave the
 clock pins of banks 0 and 1 after the tree, one of them 42.6 um from the leaf buffer. At SS their slew is
-149 ps. The flow has to give each SRAM a leaf of its own, or a buffer before its pin, and the record row
-comes with the next whole run.
+149 ps. The flow now gives each SRAM a clock buffer of its own, fed from the net above its leaf. In
+flow2-run7, built to detailed routing with that change, the worst clock-pin slew at SS by the router's
+estimate fell from 157 ps (the same estimate on this run) to 64 ps, routing stayed clean and hold slack
+stayed at +12 ps, but hold cells rose from 2,206 to 2,810. That run has not been signed off, and the
+record row comes with the next whole run.
 
 The project's own checks passed on the same layout: utilization 48.00%, densest bin 54.9% at placement,
 17 balanced chains, SLVT 2.2%, and the shift of every chain in the simulator.
