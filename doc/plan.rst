@@ -179,7 +179,16 @@ The SRAMs stand unrotated, five along the north core edge and five along the sou
 
 The mapping tables are in the west band, not between the SRAM rows, because every lookup reads all 16 tables' grids in the hash units. In the middle band that put 1,200 to 1,500 wires across the SRAM field, where only M6 runs over the SRAMs, and global routing overflowed.
 
-Key buses, register port, clocks, resets, ``scan_en`` and ``scan_in`` are on the west edge. Results and ``scan_out`` are on the east edge. Pins are on M4 and M6. Signals route on M1 to M7. East-west buses cross the SRAM field on M6, above the SRAMs' M4 obstructions. Power straps are on M8 and M9 only, with a VDD and a VSS M9 strap across every SRAM, and reach the cell rails and the SRAMs' M4 supply stripes through stacked vias. The block is fed over its M9 pins. Static IR drop must stay within 3 % per rail with each SRAM at 3 mW.
+Back-to-back SRAMs stand 2 um apart, because their M4 pin shapes and obstructions break the M4 spacing rule when they abut. Each key input and register port input has a buffer at its port. Global placement aims at a density of 0.46, which kept the densest bin at 54.9 % against the 55 % cap; 0.50 gave 60 %.
+
+Key buses, register port, clocks, resets, ``scan_en`` and ``scan_in`` are on the west edge. Results and ``scan_out`` are on the east edge. Pins are on M4 and M6. Signals route on M1 to M7. East-west buses cross the SRAM field on M6, above the SRAMs' M4 obstructions. Power straps are on M8 and M9 only. Static IR drop must stay within 3 % per rail with each SRAM at 3 mW.
+
+Power grid
+^^^^^^^^^^
+
+M9 straps of 1.8 um at a 5.8 um pitch run north-south over the whole die, at the offset that lays the most whole straps over the SRAMs, so every SRAM has at least one VDD and one VSS strap across it. M8 runs east-west, parallel to the cell rails, so the rails cannot reach it through the grid generator's own connections. The flow therefore draws M8 straps itself: 0.36 um straps on every 22nd row edge between the rails' via stacks, and 0.34 um straps on every supply stripe of each SRAM row, shared by back-to-back SRAMs. Stacked vias join the straps to the M1 and M2 rails and to the SRAMs' M4 stripes. They use single cuts from M5 to M7 at a cut pitch of 0.08 um, because wider via arrays break the kit's M7 width and V6 spacing rules.
+
+The block is fed over M9 pins where the chip's supply bumps are assumed to land: two rows at a quarter and three quarters of the height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads. Each pad becomes an M9 pin on the straps under it, 59 pin shapes in all. The sign-off drop at these pins was 0.99 % on VDD and 1.15 % on VSS. With a feed at one point a bump, the first grid read 7.5 % and 12.4 %. The bump map is an assumption that chip integration must confirm.
 
 Budgets
 -------
