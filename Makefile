@@ -113,10 +113,12 @@ ci-rtl:
 	$(MAKE) --no-print-directory -k bench reset-xcheck
 
 # sign-off of the finished layout, then the project's own checks of what sign-off does not measure
+# RECORD=1 writes the run's figures to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+RECORD ?=
 signoff: gds
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
 	exit $$status
 
