@@ -17,7 +17,7 @@ SETTINGS := flow/setup.tcl $(wildcard flow/$(BLOCK)/*.tcl)
 STAMPS := $(BUILD)/stamps
 ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds \
+.PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff \
 	ci ci-layout ci-rtl bench reset-xcheck ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE \
 	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift
 all: gds
@@ -70,8 +70,9 @@ route: $(BUILD)/7_route.odb
 gds: $(BUILD)/8_final.gds $(BUILD)/layout.png
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds_merge.py
 	python3 flow/gds_merge.py $(PLATFORM_DIR) $(BUILD)/8_final.def $@
+picture: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(BUILD)/8_final.gds flow/picture.py
-	python3 flow/picture.py $(PLATFORM_DIR) $(BUILD)/8_final.gds $@
+	python3 flow/picture.py $(PLATFORM_DIR) $(BUILD)/8_final.def $(BUILD)/8_final.gds $@
 
 # checks after global placement
 check-ci: $(BUILD)/4_global_place.odb
