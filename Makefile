@@ -74,6 +74,28 @@ picture: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(BUILD)/8_final.gds flow/picture.py
 	python3 flow/picture.py $(PLATFORM_DIR) $(BUILD)/8_final.def $(BUILD)/8_final.gds $@
 
+# hand-off views of the routed block
+# The SPEF of each corner is the sign-off run's extraction, so make signoff must have run on the same layout.
+HANDOFF := $(BUILD)/handoff
+CORNERS := SS TT FF
+handoff_step = $(ROUTER_ENV) HANDOFF_DIR=$(HANDOFF) $(1) $(call route_step,flow/handoff.tcl) > $(HANDOFF)/$(2).log 2>&1 || \
+	{ tail -20 $(HANDOFF)/$(2).log; exit 1; }
+HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).func.sdc $(BLOCK).shift.sdc \
+	$(foreach corner,$(CORNERS),$(BLOCK).$(corner).lib $(BLOCK).$(corner).spef)
+
+handoff: gds
+	@for corner in $(CORNERS); do test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || \
+		{ echo "handoff: $(SIGNOFF_OUT)/parasitics/$$corner.spef is missing, run make signoff first"; exit 1; }; done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/8_final.gds $(HANDOFF)/$(BLOCK).gds
+	cp $(BUILD)/8_final.v $(HANDOFF)/$(BLOCK).v
+	for corner in $(CORNERS); do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/$(BLOCK).$$corner.spef; done
+	$(call handoff_step,VIEW=lef,lef)
+	for mode in func shift; do $(call handoff_step,VIEW=sdc MODE=$$mode,sdc_$$mode); done
+	for corner in $(CORNERS); do $(call handoff_step,VIEW=liberty CORNER=$$corner,liberty_$$corner); done
+	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
 # checks after global placement
 check-ci: $(BUILD)/4_global_place.odb
 	$(ROUTER_ENV) RESETS="$(RESETS)" $(call route_step,scripts/check_placed.tcl) 2>&1 | tee $(BUILD)/check_placed.log | grep "^check"; \
