@@ -1,0 +1,49 @@
+Integration notes
+=================
+
+``table_xbar`` is delivered as a hard macro for one match-action stage. The chip places 80 copies, one in each of the 20 stages of four pipelines. Each copy is the same layout, so the notes below hold for every copy.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. The views are not committed.
+
+============== ===================================================================================
+View           Content
+============== ===================================================================================
+GDS            the routed block with the standard cells merged; the SRAMs are referenced by name
+LEF            the block's abstract, pins on M4 and M6, supply pins on M9, obstructions up to M7
+Liberty        one timing view for each of the SS, TT and FF corners, each written in its own session
+netlist        the final Verilog netlist with scan inserted
+SPEF           extracted parasitics for each corner (ASAP7 has one set of RC rules, so the files are equal)
+SDC            the constraints of the ``func`` and ``shift`` modes
+============== ===================================================================================
+
+The SRAM timing views are typical only, so every figure that involves an SRAM path is an estimate and carries a 10 % derate.
+
+Placement and pins
+------------------
+
+The block must not be rotated, because its SRAM supply stripes and pins run on M4 in the kit's preferred direction. Mirroring about the vertical axis swaps the west and east edges, which the chip's floorplan must then follow. Key buses, the register port, clocks, resets, ``scan_en`` and ``scan_in`` enter on the west edge. Results and ``scan_out`` leave on the east edge, so the block fits a data flow from the key extractor on its west to the action units on its east. The block uses M1 to M7 for signals and M8 and M9 for its grid, so chip wiring must not cross it except for the chip grid's connections to its M9 straps.
+
+Supply
+------
+
+VDD and VSS are fed over the block's M9 pins, which lie on its M9 straps under an assumed bump map: two rows at a quarter and three quarters of the block's height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads. The chip's bump map must match it, or the pins and the drop analysis are redone. The block's own static drop, from those pins to the cells and SRAMs, is held to 3 % of the supply per rail with each SRAM at 3 mW. The chip's grid adds its own drop between the bumps and these pins, so the chip's budget for that part is the chip's limit less the block's share.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz. They are asynchronous, and every crossing inside the block goes through a two-flop synchronizer. Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
+
+Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. A core reset must last at least three ``reg_clk`` cycles. A core reset disables every table, so software reloads the mapping when ``RESET_FLAG`` is set.
+
+Test
+----
+
+Scan has 16 chains in the core domain (``scan_in[15:0]`` to ``scan_out[15:0]``) and one in the register domain (``scan_in[16]`` to ``scan_out[16]``), shifted at 100 MHz with ``scan_en`` high. The scan flops have only an inverted output and each drives the next flop's scan input from it, so a bit leaves a chain inverted once for every flop it passed. Shifting never writes an SRAM.
+
+Timing across the hierarchy
+---------------------------
+
+The block is one flat level, so flat timing across a hierarchy does not arise inside it. At the chip, the block is timed from its Liberty views. Paths from the chip's registers into the block's port registers are covered by the port budgets above.
