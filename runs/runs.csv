@@ -7,3 +7,4 @@ flow2-run4,d4e1994+,6_cts,27.59,0.00,-18.55,,,26984.1,7209.2,46402,1255,104.1
 flow2-run5,bf43511+,8_final,22.06,0.00,12.05,0,0,26984.1,7329.9,48151,2775,193.2
 flow2-run6,bf43511,8_final,20.88,0.00,13.25,0,0,26984.1,7292.1,47477,2206,162.4
 flow2-run7,bbd9674,7_route,20.16,0.00,12.48,0,0,26984.1,7313.0,48093,2810,193.8
+flow3-final,8283093,8_final,20.16,0.00,12.48,0,0,26984.1,7313.0,48093,2810,193.8
