@@ -1,5 +1,4 @@
-"""Draws the floorplan of the final layout to a PNG: standard cells shaded by the unit that their instance
-path names, the SRAMs as outlined boxes, and the M6 and M7 wires faint beneath.
+"""Draws the floorplan of the final layout to a PNG.
 
 python3 flow/picture.py PLATFORM_DIR DEF GDS PNG
 """
@@ -13,7 +12,7 @@ import klayout.lay as lay
 platform, def_path, gds_path, png_path = sys.argv[1:5]
 width_px = 1000
 
-# units by instance path, in legend order
+# units by instance path, in legend order; the last takes every cell without a unit
 units = [
     ("capture", r"gen_bus\[\d+\]\.u_capture\.", 0x1f77b4),
     ("hash", r"gen_bus\[\d+\]\.u_hash\.", 0xaec7e8),
@@ -25,7 +24,7 @@ units = [
     ("result crossbar", r"u_result_crossbar\.", 0x17becf),
     ("entry queue", r"u_entry_queue\.", 0xbcbd22),
     ("register port", r"u_reg_core\.|u_reg_bridge\.|u_port_reset\.", 0x8c564b),
-    ("clock tree, repair and hold cells", r"", 0xa0a0a0),
+    ("cells added in layout", r"", 0xa0a0a0),
 ]
 physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
