@@ -18,7 +18,7 @@ STAMPS := $(BUILD)/stamps
 ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff \
-	ci ci-layout ci-rtl bench reset-xcheck ci-flow eqcheck early check-floorplan check-ci clean-flow FORCE \
+	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
 	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift
 all: gds
 
@@ -109,8 +109,8 @@ check-floorplan: $(BUILD)/4_global_place.odb
 
 ci-flow: check-ci check-floorplan
 
-eqcheck: $(BUILD)/4_global_place.odb
-	$(call equivalence,$(realpath $(BUILD))/eqcheck,$(TOP),$(BUILD)/4_global_place.v,$(BUILD)/synth/stages,$(RTL))
+equivalence: $(BUILD)/4_global_place.odb
+	$(call equivalence,$(realpath $(BUILD))/equivalence,$(TOP),$(BUILD)/4_global_place.v,$(BUILD)/synth/stages,$(RTL))
 
 early: $(BUILD)/4_global_place.odb
 	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --early $(BUILD)/4_global_place.def
@@ -130,7 +130,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-layout ci-rtl
 
 ci-layout: $(BUILD)/4_global_place.odb
-	$(MAKE) --no-print-directory -j 3 ci-flow eqcheck early
+	$(MAKE) --no-print-directory -j 3 ci-flow equivalence early
 
 ci-rtl:
 	$(MAKE) --no-print-directory -k bench reset-xcheck
