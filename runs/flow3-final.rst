@@ -46,6 +46,13 @@ Every check of the layout passed. The two failures are the open items of flow2-r
 closed, so their rows were taken off the open items and ``signoff/pending`` is now empty. The run took
 32 minutes.
 
+With the open items cleared and ``runs/signoff.csv`` committed, ``make BUILD=build/flow3/final
+SIGNOFF_OUT=build/flow3/signoff_check signoff`` ran once more on the same layout, with the same figures::
+
+    PASS  clocks       16 of 16 items passed, 1946 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 =====  ======  ================  ================
 Mode   Corner  Setup WNS         Hold WNS
 =====  ======  ================  ================
