@@ -12,14 +12,14 @@ Views
 View           Content
 ============== ===================================================================================
 GDS            the routed block with the standard cells merged; the SRAMs are referenced by name
-LEF            the block's abstract, pins on M4 and M6, supply pins on M9, obstructions up to M7
-Liberty        one timing view for each of the SS, TT and FF corners, each written in its own session
+LEF            the block's abstract, pins on M4 and M6, supply pins on M9, obstructions shape by shape on M1 to M9
+Liberty        one timing view of the ``func`` mode for each of the SS, TT and FF corners, each written in its own session without the ports' driving cell
 netlist        the final Verilog netlist with scan inserted
 SPEF           extracted parasitics for each corner (ASAP7 has one set of RC rules, so the files are equal)
 SDC            the constraints of the ``func`` and ``shift`` modes
 ============== ===================================================================================
 
-The SRAM timing views are typical only, so every figure that involves an SRAM path is an estimate and carries a 10 % derate.
+The timing model leaves out exceptions given with ``-through`` or ``-to``, so it can be tighter than the block. The written SDC refers its port delays to a register clock pin inside the block and serves at block level only. The SRAM timing views are typical only, so every figure that involves an SRAM path is an estimate and carries a 10 % derate.
 
 Placement and pins
 ------------------

@@ -190,6 +190,11 @@ M9 straps of 1.8 um at a 5.8 um pitch run north-south over the whole die, at the
 
 The block is fed over M9 pins where the chip's supply bumps are assumed to land: two rows at a quarter and three quarters of the height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads. Each pad becomes an M9 pin on the straps under it, 59 pin shapes in all. The sign-off drop at these pins was 0.99 % on VDD and 1.15 % on VSS. With a feed at one point a bump, the first grid read 7.5 % and 12.4 %. The bump map is an assumption that chip integration must confirm.
 
+Kit update
+----------
+
+After the first sign-off, the foundry's late release bans every SLVT cell of drive 1 (names ending ``x1_ASAP7_75t_SL``) and every AOI and OAI cell with three input groups (``AOI`` or ``OAI`` followed by three digits, in every threshold flavour), and adds 10 % to the wire capacitance of M1 to M5. The update is applied by script at build time to the cell lists, the layer RC and the extraction rules. The frozen routed database is then carried through it by an ECO script: banned instances are swapped, timing is repaired at the new capacitance, no macro or pin moves, and at most 8 % of the unbanned standard-cell instances change. The ECO has its own sign-off configuration with the same limits and a frozen table naming the start database. Long buses on M6 and M7 are not touched by the capacitance change.
+
 Budgets
 -------
 

@@ -4,26 +4,26 @@
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run flow2-run6 (signal metals M2 to M7 and the SRAM outlines), drawn from its GDS by `flow/picture.py`. The SRAM field stands in the middle, five banks along each long edge, with the west band to its left and the result crossbar to its right.
+The picture shows the routed block of run flow3-final, drawn from its DEF and GDS by `flow/picture.py` (`make picture`), with standard cells shaded by the unit that their instance names. The SRAM field stands in the middle, five banks along each long edge with the bank slices in the pin channels, the hash units and mapping tables to its west and the result crossbar to its east.
 
 ## Targets and results
 
-Figures come from run flow2-run6: the layout of commit bf43511, signed off whole with the configuration of commit 26b4b05 (record in `runs/flow2-run6.rst`). The bench figures and mutant counts are those of the same run's bench and of the mutant run made after the bench cases of commit a534a84.
+Figures come from run flow3-final, the layout of commit 8283093, signed off whole twice: once with `--record`, which wrote `runs/signoff.csv`, and once more with the open items cleared, at commit 5237258 (record in `runs/flow3-final.rst`).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns | setup WNS +32.2 ps (func), +87.0 ps (shift) | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +11.5 ps | met |
-| Port budgets | 400 ps in, 450 ps out, 4 ns register port | sign-off sdc and slack checks pass | met |
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns | setup WNS +40.4 ps (func), +95.1 ps (shift), TNS 0 | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +12.7 ps | met |
+| Port budgets | 400 ps in, 450 ps out, 4 ns register port | sign-off sdc and slack checks pass, port skew 10.6 ps | met |
 | Lookup latency without contention | at most 9 cycles | 8 cycles (bench figure latency_cycles) | met |
 | Lookup rate on disjoint banks | 4 per ns | 4.0 per ns (bench figure lookups_per_ns) | met |
-| Outline | 2.4:1 at 48 % starting utilization | 2.401, 48.00 %, die 261.9 x 109.1 um | met |
-| SLVT share of cells | at most 32 % | 2.2 % | met |
+| Outline | 2.4:1 at 48 % starting utilization | 2.401, 48.00 %, die 261.90 x 109.08 um | met |
+| SLVT share of cells | at most 32 % | 2.7 % | met |
 | Static IR drop per rail, each SRAM at 3 mW | 3 % | VDD 0.99 %, VSS 1.15 % | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 97.7 ps at 77 pins | open |
-| ECO after the kit update | see the specification | not started | open |
+| Clock pin slew at TT (sign-off limit) | 60 ps | 31.2 ps | met |
+| ECO after the kit update | no banned cell, every target met at 10 % more M1 to M5 capacitance, no macro or pin moved, at most 8 % of unbanned cells changed | not started | open |
 
-The block is **not signed off**. The last whole sign-off run gave SIGNOFF FAIL with 27 checks passed and two failed: clock slew at 77 register clock pins on one leaf net, and the missing record of figures in `runs/signoff.csv`. Both stand in `signoff/pending` with their figures. Synthesis gives 39,939 cells and 5,931 um2 of standard cells at `NUM_BANKS` = 10, and the routed block has 7,292 um2 of cells in a die of 28,568 um2. Power in the workload is 68.7 mW. SRAM figures are estimates, because the SRAM has a typical timing view only.
+The block is **signed off**: the second whole run gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks of utilization, density, scan chains, scan shift simulation and SLVT share passed on the same layout. `signoff/pending` is empty. That run used a build folder of the working tree; `make signoff` from a fresh clone has not yet been run end to end, although builds at 7 and 8 threads gave byte-identical routed databases. Synthesis gives 39,939 cells and 5,931 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,093 cells with 7,313 um2 of cell area (2,810 of them hold cells, 194 um2) in a die of 28,568 um2. Power in the workload is 68.7 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
 
 ## Tools
 
@@ -36,6 +36,7 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 | `make ci` | the test command: testbench, coverage, mutants and the four-state reset check of the RTL, then synthesis through global placement with the placement and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off of the constraints |
 | `make gds` | the layout from synthesis to GDS, one database per stage under `build/table_xbar` |
 | `make signoff` | the layout from a clean checkout, the whole sign-off run and the project's own checks (utilization, density, scan chains, scan shift simulation, SLVT share) |
+| `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
 
 Stages are redone when the content of their inputs changes. `build/` is a working folder and is never committed.
 
@@ -55,11 +56,15 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 ## Status
 
-Closed: the specification and review, the reference model, the RTL at full size, the testbench with 12 runs (100 % line and branch coverage, 30 of 30 mutants caught overall and 19 of 20 in control logic), constraints by mode, the flow to GDS with scan, and a whole sign-off run with every function, logic, layout, deck and timing slack check passing.
+The RTL is frozen at commit 29750b1 (`runs/rtl_freeze.rst`). An RTL change from here on needs a reason from a report, a review or a failing test.
+
+Closed: the specification and design review, the reference model, the RTL at full size, the testbench with 12 runs (100 % line and branch coverage, 30 of 30 mutants caught overall and 19 of 20 in control logic), the four-state reset check, constraints by mode, the flow to GDS with scan and the planned power grid, the hand-off views (`make handoff`), and a whole sign-off run that passes (see above).
 
 Open:
 
-- clock pin slew at TT on one leaf of the clock tree, which also carries two SRAM clock pins;
-- the record of sign-off figures in `runs/signoff.csv`;
-- RTL freeze, hand-off views and the ECO for the kit update;
-- the control mutant that survives (`u_scheduler.lookup_late[0]` stuck at 0 inside the grant loop) changes no output, which a SAT proof on a copy of the grant loop showed; that proof is not part of the project.
+- `make signoff` end to end from a fresh clone, to repeat the pass outside the working tree;
+- the ECO for the kit update (banned drive-1 SLVT cells and three-group AOI and OAI cells, 10 % more M1 to M5 wire capacitance) has not been started, and its sign-off limits are not locked yet;
+- the control mutant that survives (`u_scheduler.lookup_late[0]` stuck at 0 inside the grant loop) changes no output, which a SAT proof on a copy of the grant loop showed; that proof is not kept in the project;
+- the densest bin at placement is 54.9 %, 0.1 point under the 55 % cap, because of the input buffers along the west edge;
+- the bump map under the M9 pins is assumed and must be confirmed at chip integration;
+- the kit's M8 spacing rule M8.S.8 is broken by the drawn M8 straps; sign-off does not judge it, because stock blocks break it too.
