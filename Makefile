@@ -19,7 +19,7 @@ ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff \
 	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
-	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift
+	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
 all: gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so stages are redone
@@ -145,7 +145,7 @@ signoff: gds
 	$(MAKE) --no-print-directory -k check-own || status=1; \
 	exit $$status
 
-check-own: check-utilization check-density check-chains check-slvt check-scan-shift
+check-own: check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
 
 # $(call router_check,SCRIPT,STAGE,LOG)
 router_check = $(ROUTER_ENV) CHECK_STAGE=$(2) $(call route_step,$(1)) 2>&1 | tee $(3) | grep "^check"; \
@@ -159,6 +159,11 @@ check-density: $(BUILD)/5_place.odb
 
 check-chains: $(BUILD)/8_final.odb
 	$(call router_check,scripts/check_floorplan.tcl,8_final,$(BUILD)/check_chains.log)
+
+# insertion delay and skew at the registers and SRAMs, on the sign-off run's parasitics
+check-clock-tree: $(BUILD)/8_final.odb
+	$(ROUTER_ENV) SIGNOFF_OUT=$(SIGNOFF_OUT) $(call route_step,scripts/check_clock_tree.tcl) 2>&1 | tee $(BUILD)/check_clock_tree.log | grep "^check"; \
+	grep -q "^check: PASS" $(BUILD)/check_clock_tree.log
 
 check-slvt: $(BUILD)/8_final.odb
 	$(call router_check,scripts/check_slvt.tcl,8_final,$(BUILD)/check_slvt.log)

@@ -72,3 +72,21 @@ The project's own checks passed on the same layout: utilization 48.00%, densest 
 simulator.
 
 Paths through the SRAMs remain estimates, because the SRAM has a typical timing view only.
+
+Clock tree at the registers and SRAMs
+-------------------------------------
+
+The sign-off figures of clock skew and latency leave the SRAMs' clock pins out, so
+``scripts/check_clock_tree.tcl`` (``make check-clock-tree``, part of ``make signoff``'s own checks) reads
+them on the second sign-off run's SS parasitics. It was seen to fail on a copy of the database with one
+SRAM's clock pin cut ("clk reaches 9 of 10 SRAM clock pins").
+
+=========  =========  ======  ==========================================  ==========
+Clock      Sinks      Pins    Insertion min / mean / max at SS            Skew
+=========  =========  ======  ==========================================  ==========
+clk        registers  8,052   378.9 / 389.5 / 417.9 ps                    45.0 ps
+clk        SRAMs      10      400.3 / 412.1 / 423.9 ps                    (in the 45.0)
+reg_clk    registers  88      175.9 / 177.7 / 178.9 ps                    3.0 ps
+=========  =========  ======  ==========================================  ==========
+
+The skew over registers and SRAMs together is held to a tenth of the period.
