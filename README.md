@@ -23,7 +23,7 @@ Figures come from run flow3-final, the layout of commit 8283093, signed off whol
 | Clock pin slew at TT (sign-off limit) | 60 ps | 31.2 ps | met |
 | ECO after the kit update | no banned cell, every target met at 10 % more M1 to M5 capacitance, no macro or pin moved, at most 8 % of unbanned cells changed | not started | open |
 
-The block is **signed off**: the second whole run gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks of utilization, density, scan chains, scan shift simulation and SLVT share passed on the same layout. `signoff/pending` is empty. That run used a build folder of the working tree; `make signoff` from a fresh clone has not yet been run end to end, although builds at 7 and 8 threads gave byte-identical routed databases. Synthesis gives 39,939 cells and 5,931 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,093 cells with 7,313 um2 of cell area (2,810 of them hold cells, 194 um2) in a die of 28,568 um2. Power in the workload is 68.7 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
+The block is **signed off**: the second whole run gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks of utilization, density, scan chains, scan shift simulation and SLVT share passed on the same layout. The own check of insertion delay and skew at the registers and SRAMs, added afterwards, passes on it too (clk skew 45.0 ps over 8,052 registers and 10 SRAMs). `signoff/pending` is empty. That run used a build folder of the working tree; `make signoff` from a fresh clone has not yet been run end to end, although builds at 7 and 8 threads gave byte-identical routed databases. Synthesis gives 39,939 cells and 5,931 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,093 cells with 7,313 um2 of cell area (2,810 of them hold cells, 194 um2) in a die of 28,568 um2. Power in the workload is 68.7 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
 
 ## Tools
 
@@ -35,7 +35,7 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 |---|---|
 | `make ci` | the test command: testbench, coverage, mutants and the four-state reset check of the RTL, then synthesis through global placement with the placement and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off of the constraints |
 | `make gds` | the layout from synthesis to GDS, one database per stage under `build/table_xbar` |
-| `make signoff` | the layout from a clean checkout, the whole sign-off run and the project's own checks (utilization, density, scan chains, scan shift simulation, SLVT share) |
+| `make signoff` | the layout from a clean checkout, the whole sign-off run and the project's own checks (utilization, density, scan chains, scan shift simulation, SLVT share, clock insertion and skew at registers and SRAMs) |
 | `make handoff` | after `make signoff`, the hand-off views: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
 
 Stages are redone when the content of their inputs changes. `build/` is a working folder and is never committed.
