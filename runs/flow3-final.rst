@@ -90,3 +90,17 @@ reg_clk    registers  88      175.9 / 177.7 / 178.9 ps                    3.0 ps
 =========  =========  ======  ==========================================  ==========
 
 The skew over registers and SRAMs together is held to a tenth of the period.
+
+Rebuild from a fresh clone
+--------------------------
+
+``make signoff`` in a fresh clone of commit 9da54fc rebuilt the block from RTL to GDS with an empty build
+folder and signed it off whole in 39 minutes, with the same figures (setup slack 40.4 ps, hold slack
+12.7 ps, cell area 7,313 um2, power 68.7 mW)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scan: 17 passed, 0 failed
+
+The own checks of that commit (utilization, density, chains, scan shift, SLVT share) passed too. The clock
+tree check came in the next commit and was run on the layout of the second sign-off run above.

@@ -23,7 +23,7 @@ Figures come from run flow3-final, the layout of commit 8283093, signed off whol
 | Clock pin slew at TT (sign-off limit) | 60 ps | 31.2 ps | met |
 | ECO after the kit update | no banned cell, every target met at 10 % more M1 to M5 capacitance, no macro or pin moved, at most 8 % of unbanned cells changed | not started | open |
 
-The block is **signed off**: the second whole run gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks of utilization, density, scan chains, scan shift simulation and SLVT share passed on the same layout. The own check of insertion delay and skew at the registers and SRAMs, added afterwards, passes on it too (clk skew 45.0 ps over 8,052 registers and 10 SRAMs). `signoff/pending` is empty. That run used a build folder of the working tree; `make signoff` from a fresh clone has not yet been run end to end, although builds at 7 and 8 threads gave byte-identical routed databases. Synthesis gives 39,939 cells and 5,931 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,093 cells with 7,313 um2 of cell area (2,810 of them hold cells, 194 um2) in a die of 28,568 um2. Power in the workload is 68.7 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
+The block is **signed off**: the second whole run gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks of utilization, density, scan chains, scan shift simulation and SLVT share passed on the same layout. The own check of insertion delay and skew at the registers and SRAMs, added afterwards, passes on it too (clk skew 45.0 ps over 8,052 registers and 10 SRAMs). `signoff/pending` is empty. `make signoff` in a fresh clone of commit 9da54fc then rebuilt the block from RTL to GDS and gave `SIGNOFF PASS table_xbar: 29 passed` again with the same figures, and its own checks passed, in 39 minutes. Synthesis gives 39,939 cells and 5,931 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,093 cells with 7,313 um2 of cell area (2,810 of them hold cells, 194 um2) in a die of 28,568 um2. Power in the workload is 68.7 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
 
 ## Tools
 
@@ -62,7 +62,6 @@ Closed: the specification and design review, the reference model, the RTL at ful
 
 Open:
 
-- `make signoff` end to end from a fresh clone, to repeat the pass outside the working tree;
 - the ECO for the kit update (banned drive-1 SLVT cells and three-group AOI and OAI cells, 10 % more M1 to M5 wire capacitance) has not been started, and its sign-off limits are not locked yet;
 - the control mutant that survives (`u_scheduler.lookup_late[0]` stuck at 0 inside the grant loop) changes no output, which a SAT proof on a copy of the grant loop showed; that proof is not kept in the project;
 - the densest bin at placement is 54.9 %, 0.1 point under the 55 % cap, because of the input buffers along the west edge;
