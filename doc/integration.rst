@@ -36,7 +36,7 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz. They are asynchronous, and every crossing inside the block goes through a two-flop synchronizer. Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
 
-Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. A core reset must last at least three ``reg_clk`` cycles. A core reset disables every table, so software reloads the mapping when ``RESET_FLAG`` is set.
+Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. Later, either can be asserted alone for any length. A core reset disables every table and sets ``RESET_FLAG``. Software clears the flag, reloads the mapping and BANK_ROLE, and reads the flag again, repeating the reload while it is set.
 
 Test
 ----

@@ -37,14 +37,14 @@ Results on a bus hold their values while ``res_valid`` is low. The key buses hav
 Registers
 ---------
 
-Registers are 32 bits wide. Unused bits read as zero and are ignored on write. An address with no register reads as zero, ignores writes and is acknowledged. All registers but the reset flag are in the core and are reached through the crossing described in the specification.
+Registers are 32 bits wide. Unused bits read as zero and are ignored on write. An address with no register reads as zero, ignores writes and is acknowledged. Every register is in the core and is reached through the crossing described in the specification.
 
 ========== ================ ====== =============================================================================
 Address    Name             Access Content
 ========== ================ ====== =============================================================================
 0x0000     ID               R      0x58420000 plus ``NUM_BANKS`` in bits 7:0
 0x0004     STATUS           R      bit 0: the entry queue holds no operation
-0x0008     RESET_FLAG       R/W1C  bit 0: a reset has occurred since the flag was last cleared (register domain)
+0x0008     RESET_FLAG       R/W1C  bit 0: a core reset has occurred since the flag was last cleared
 0x000C     COUNTERS         R/W    bits 15:0 error results, bits 31:16 deferred lookups; a write clears both
 0x0010     ENTRY_ADDR       R/W    bits 11:8 bank, bits 7:0 row
 0x0014     ENTRY_WDATA_LO   R/W    entry write data, bits 31:0
@@ -52,6 +52,7 @@ Address    Name             Access Content
 0x001C     ENTRY_CMD        W      a write queues an entry write of ENTRY_WDATA to ENTRY_ADDR; reads as zero
 0x0020     ENTRY_RDATA_LO   R      a read queues an entry read of ENTRY_ADDR and returns bits 31:0 of its data
 0x0024     ENTRY_RDATA_HI   R      bits 63:32 of the last entry read
+0x0028     BANK_ROLE        R/W    bit b, for b below ``NUM_BANKS``: bank b holds action data (1) or key words (0)
 0x0100+16t MAP_CTRL(t)      R/W    mapping of table t, t = 0 to 15 (see below)
 0x0104+16t MAP_GRID0(t)     R/W    grid bits 31:0 of table t
 0x0108+16t MAP_GRID1(t)     R/W    grid bits 63:32 of table t
@@ -63,7 +64,7 @@ A write to ENTRY_RDATA_LO or ENTRY_RDATA_HI is ignored. A read of ENTRY_CMD retu
 Reset values
 ^^^^^^^^^^^^
 
-A core reset clears the enable bit of every MAP_CTRL, the counters, ENTRY_RDATA_HI and the entry queue. The other fields of MAP_CTRL, the grids, ENTRY_ADDR and the entry write data keep their values, and are undefined after power-up until written. A register port reset sets RESET_FLAG, and a core reset sets it while the core is in reset.
+A core reset clears the enable bit of every MAP_CTRL, the counters, ENTRY_RDATA_HI and the entry queue, and sets RESET_FLAG. The other fields of MAP_CTRL, the grids, BANK_ROLE, ENTRY_ADDR and the entry write data keep their values, and are undefined after power-up until written. A register port reset changes no register.
 
 MAP_CTRL
 ^^^^^^^^
@@ -92,13 +93,14 @@ Where requests meet
 Case                                                         Outcome
 ============================================================ ===========================================================================================
 Two lookups in one grant cycle need one bank                 The lower step, then the lower bus, is granted; the other is deferred, or not served if its bus is slipped
+Lookups granted in different grant cycles need one bank      Cannot occur for legal tables, because key banks and action banks are apart (BANK_ROLE)
 A lookup and an entry operation need one bank at one edge    The lookup is granted, unless the entry operation has waited 16 grant cycles and claimed that edge
 A lookup and an entry write on one entry                     The lookup sees the write if the write's SRAM edge is before the lookup's read of that bank
 Two queued operations on one entry                           Done in queue order; a read after a write returns the written data
 A mapping write while lookups of that table are in flight    Lookups that entered E1 before the write's core edge complete with the old mapping, later ones use the new one
 An entry write arriving with the queue full                  The transfer waits until an operation leaves the queue; nothing is lost
-A register access across a core reset                        Not started while the core is in reset; one in flight is carried out once after the reset; RESET_FLAG is set
-A register access across a register port reset               Dropped if the core has not acted on it, completed in the core otherwise; RESET_FLAG is set
+A register access across a core reset                        Not acted on in the core while it is in reset; one in flight is carried out once after the reset, after RESET_FLAG is set
+A register access across a register port reset               Dropped if the core has not acted on it, completed in the core otherwise; RESET_FLAG is unchanged
 A lookup and a core reset                                    Keys are ignored in reset; lookups in flight are dropped with no result
 ============================================================ ===========================================================================================
 

@@ -48,7 +48,9 @@ row_base         first row of the table in its banks, aligned to row_size (lower
 bank(w, slot)    bank number of each cell: way w (0 to 3), slot 0 and 1 for key words, 2 to 5 for action words
 ================ ======================================================================================
 
-The register layout is given in the Interface document. A cell is used when its way is below ``ways`` and its slot is a key slot below ``key_words`` or an action slot 2+k with k below ``action_words``. A table is legal when every used cell names a bank below ``NUM_BANKS`` and no two used cells name the same bank. Two tables may share a bank in disjoint row ranges. The mapping does not check that the row ranges are disjoint.
+The register layout is given in the Interface document. A cell is used when its way is below ``ways`` and its slot is a key slot below ``key_words`` or an action slot 2+k with k below ``action_words``. Each bank holds either key words or action data, for every table that uses it. Its role is its bit in the BANK_ROLE register (1 for action data). A table is legal when every used cell names a bank below ``NUM_BANKS``, no two used cells name the same bank, every used key cell names a key bank and every used action cell names an action bank. Two tables may share a bank in disjoint row ranges. The mapping does not check that the row ranges are disjoint.
+
+The role rule keeps lookups that were granted in different cycles off each other's banks. A key bank is only read at the SRAM edge that its lookup was granted for, and an action bank only three edges after it. Without the rule, one table looked up in consecutive cycles would hold a shared bank for action reads at every edge, and a lookup of a table keyed in that bank would find it taken both at its own edge and at the edge after its deferral, and would be lost.
 
 Entry format
 ^^^^^^^^^^^^
@@ -92,7 +94,7 @@ The grant cycle for edge s serves, in this order, each taking only the banks tha
 4. the other lookups, lower bus first;
 5. the head of the entry queue, for s.
 
-A lookup of step 3 or 4 fits when its key banks are free at s and its action banks are free at s+3. A lookup of step 4 that does not fit is deferred: it stays in E1 for one more cycle, its bus slips, and it is tried again in the next grant cycle as a lookup of a slipped bus. A lookup of step 3 that does not fit is not served. It passes the remaining stages with no bank, and its result has ``res_error`` set. Four lookups whose tables use disjoint banks always fit, so the sustained rate is four lookups per cycle, 4 per ns at 1.0 GHz. Two tables sharing a bank, or two buses looking up one table, cost a one-cycle deferral when they meet in one grant cycle.
+A lookup of step 3 or 4 fits when its key banks are free at s and its action banks are free at s+3. A lookup of step 4 that does not fit is deferred: it stays in E1 for one more cycle, its bus slips, and it is tried again in the next grant cycle as a lookup of a slipped bus. A lookup of step 3 that does not fit is not served. It passes the remaining stages with no bank, and its result has ``res_error`` set. Four lookups whose tables use disjoint banks always fit, so the sustained rate is four lookups per cycle, 4 per ns at 1.0 GHz. Two tables sharing a bank, or two buses looking up one table, cost a one-cycle deferral when they meet in one grant cycle. Lookups granted in different grant cycles never need one bank, because of the role rule in Tables and entries.
 
 Bus slip
 ^^^^^^^^
@@ -155,9 +157,11 @@ Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``, asserted 
 
 Both resets must be asserted together at power-up for at least four cycles of each clock. A core reset must last at least three ``reg_clk`` cycles, so that the register domain sees it.
 
-A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. Keys are ignored while the core is in reset, and no result is valid during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The register domain sees the core's reset level through a synchronizer. It starts no transfer into the core while that level is high, and the reset flag is set while it is high. A transfer started just before the core reset is carried out once after the reset. One completed just before the reset ends normally, and the reset then undoes its effect. The reset flag tells software to reload the mapping.
+A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. Keys are ignored while the core is in reset, and no result is valid during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The reset flag (RESET_FLAG) is a core register, set at every core edge while the core is in reset and cleared only by a register write with bit 0 set. A core reset of any length reaches it, because the core's reset synchronizer holds the reset for two core edges after the input rises. The flag tells software to reload the mapping.
 
-A reset of the register port alone clears the controller, ``reg_ack`` and ``reg_rdata`` and sets the reset flag. Lookups keep running. A transfer already acted on in the core completes there, and the core acknowledge falls when the synchronized request falls. A transfer whose request falls before the core acts on it is not carried out. The controller starts its next core transfer only after the synchronized core acknowledge is low.
+The register domain sees the core's reset level through a synchronizer and starts no transfer into the core while that level is high. The core acts on no transfer while it is in reset. A transfer started just before the core reset, or during a reset too short for the register domain to see, is carried out once after the reset. One completed just before the reset ends normally, and the reset then undoes its effect. Software therefore clears the flag before it reloads the mapping and reads it again afterwards, and repeats the reload if the flag is set.
+
+A reset of the register port alone clears the controller, ``reg_ack`` and ``reg_rdata``, and leaves the reset flag and every other register unchanged. Lookups keep running. A transfer already acted on in the core completes there, and the core acknowledge falls when the synchronized request falls. A transfer whose request falls before the core acts on it is not carried out. The controller starts its next core transfer only after the synchronized core acknowledge is low.
 
 Scan and clock gating
 ^^^^^^^^^^^^^^^^^^^^^

@@ -69,6 +69,7 @@ module table_xbar #(
   logic [63:0] entry_rdata;
   logic [2:0] error_increment;
   logic [2:0] defer_increment;
+  logic [NUM_BANKS-1:0] bank_role;
 
   xbar_reg_bridge u_reg_bridge (
     .reg_clk        (reg_clk),
@@ -115,7 +116,8 @@ module table_xbar #(
     .entry_rdata_valid (entry_rdata_valid),
     .entry_rdata       (entry_rdata),
     .error_increment   (error_increment),
-    .defer_increment   (defer_increment)
+    .defer_increment   (defer_increment),
+    .bank_role         (bank_role)
   );
 
   // mapping tables
@@ -170,6 +172,7 @@ module table_xbar #(
   logic [NUM_BUSES-1:0] lookup_valid;
   logic [NUM_BUSES-1:0] enabled;
   logic [NUM_BUSES-1:0] out_of_range;
+  logic [NUM_BUSES-1:0] role_mismatch;
   logic [NUM_BUSES-1:0][NUM_BANKS-1:0] bank_shared;
   logic [NUM_BUSES-1:0][NUM_BANKS-1:0] key_used;
   logic [NUM_BUSES-1:0][NUM_BANKS-1:0][1:0] key_way;
@@ -199,23 +202,25 @@ module table_xbar #(
     xbar_hash #(
       .NUM_BANKS (NUM_BANKS)
     ) u_hash (
-      .clk          (clk),
-      .scan_en      (scan_en),
-      .load         (lookup_load[b]),
-      .key          (load_key[b]),
-      .map_entry    (map_entry[b]),
-      .enabled      (enabled[b]),
-      .out_of_range (out_of_range[b]),
-      .bank_shared  (bank_shared[b]),
-      .key_used     (key_used[b]),
-      .key_way      (key_way[b]),
-      .key_slot     (key_slot[b]),
-      .action_used  (action_used[b]),
-      .action_way   (action_way[b]),
-      .action_slot  (action_slot[b]),
-      .rows         (rows[b]),
-      .key_word0    (key_word0[b]),
-      .key_word1    (key_word1[b])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .load          (lookup_load[b]),
+      .key           (load_key[b]),
+      .map_entry     (map_entry[b]),
+      .bank_role     (bank_role),
+      .enabled       (enabled[b]),
+      .out_of_range  (out_of_range[b]),
+      .role_mismatch (role_mismatch[b]),
+      .bank_shared   (bank_shared[b]),
+      .key_used      (key_used[b]),
+      .key_way       (key_way[b]),
+      .key_slot      (key_slot[b]),
+      .action_used   (action_used[b]),
+      .action_way    (action_way[b]),
+      .action_slot   (action_slot[b]),
+      .rows          (rows[b]),
+      .key_word0     (key_word0[b]),
+      .key_word1     (key_word1[b])
     );
   end
 
@@ -244,6 +249,7 @@ module table_xbar #(
     .lookup_valid    (lookup_valid),
     .enabled         (enabled),
     .out_of_range    (out_of_range),
+    .role_mismatch   (role_mismatch),
     .bank_shared     (bank_shared),
     .key_used        (key_used),
     .key_way         (key_way),

@@ -6,8 +6,10 @@ module xbar_hash #(
   input  logic load,
   input  logic [xbar_pkg::KEY_BITS-1:0] key,
   input  xbar_pkg::map_entry_t map_entry,
+  input  logic [NUM_BANKS-1:0] bank_role,
   output logic enabled,
   output logic out_of_range,
+  output logic role_mismatch,
   output logic [NUM_BANKS-1:0] bank_shared,
   output logic [NUM_BANKS-1:0] key_used,
   output logic [NUM_BANKS-1:0][1:0] key_way,
@@ -179,6 +181,19 @@ module xbar_hash #(
     end
   end
 
+  // key cells in key banks, action cells in action banks
+  logic [2**BANK_BITS-1:0] role_table;
+  logic role_mismatch_next;
+
+  assign role_table = (2**BANK_BITS)'(bank_role);
+
+  always_comb begin
+    role_mismatch_next = 1'b0;
+    for (int n = 0; n < CELLS; n++) begin
+      role_mismatch_next = role_mismatch_next | (cell_used[n] & (role_table[cell_bank[n]] ^ (n % NUM_SLOTS >= 2)));
+    end
+  end
+
   // expected key words
   logic [63:0] key_word0_next;
   logic [62:0] key_word1_next;
@@ -202,6 +217,7 @@ module xbar_hash #(
   always_ff @(posedge lookup_clk) begin
     enabled <= map_entry.enable;
     out_of_range <= out_of_range_next;
+    role_mismatch <= role_mismatch_next;
     bank_shared <= shared_next;
     key_used <= key_used_next;
     key_way <= key_way_next;

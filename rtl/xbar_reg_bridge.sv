@@ -36,13 +36,11 @@ module xbar_reg_bridge (
   logic request_q;
   logic ack_q;
   logic idle;
-  logic flag_access;
   logic start;
   logic finish;
 
   assign idle = ~request_q & ~ack_q;
-  assign flag_access = (reg_addr[15:2] == 14'd2);
-  assign start = idle & reg_req & ~flag_access & core_running & ~core_ack;
+  assign start = idle & reg_req & core_running & ~core_ack;
   assign finish = request_q & core_ack;
 
   always_ff @(posedge reg_clk) begin
@@ -51,7 +49,6 @@ module xbar_reg_bridge (
       ack_q <= 1'b0;
     end else if (idle) begin
       request_q <= start;
-      ack_q <= reg_req & flag_access;
     end else if (finish) begin
       request_q <= 1'b0;
       ack_q <= 1'b1;
@@ -62,17 +59,6 @@ module xbar_reg_bridge (
 
   assign req_level = request_q;
   assign reg_ack = ack_q;
-
-  // reset flag
-  logic reset_flag_q;
-
-  always_ff @(posedge reg_clk) begin
-    if (!rst_n || !core_running) begin
-      reset_flag_q <= 1'b1;
-    end else if (idle && reg_req && flag_access && reg_write && reg_wdata[0]) begin
-      reset_flag_q <= 1'b0;
-    end
-  end
 
   // hold registers, stable while the request crosses
   logic hold_clk;
@@ -92,19 +78,16 @@ module xbar_reg_bridge (
 
   // read data, cleared by a port reset
   logic rdata_clk;
-  logic [31:0] rdata_next;
-
-  assign rdata_next = idle ? {31'd0, reset_flag_q} : core_read_data;
 
   xbar_clock_gate u_rdata_gate (
     .clk         (reg_clk),
-    .enable      ((idle & reg_req & flag_access) | finish | ~rst_n),
+    .enable      (finish | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    reg_rdata <= rdata_next & {32{rst_n}};
+    reg_rdata <= core_read_data & {32{rst_n}};
   end
 
 endmodule

@@ -26,7 +26,8 @@ module xbar_reg_core #(
   input  logic entry_rdata_valid,
   input  logic [63:0] entry_rdata,
   input  logic [2:0] error_increment,
-  input  logic [2:0] defer_increment
+  input  logic [2:0] defer_increment,
+  output logic [NUM_BANKS-1:0] bank_role
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5842_0000 | 32'(NUM_BANKS);
@@ -42,6 +43,8 @@ module xbar_reg_core #(
   logic [31:0] read_data_q;
   logic [15:0] error_count_q;
   logic [15:0] defer_count_q;
+  logic reset_flag_q;
+  logic [NUM_BANKS-1:0] bank_role_q;
 
   xbar_sync u_req_sync (
     .clk (clk),
@@ -187,6 +190,31 @@ module xbar_reg_core #(
     end
   end
 
+  // reset flag, set by every core reset however short
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_flag_q <= 1'b1;
+    end else if (write_done && low_page && low_index == 4'h2 && hold_wdata[0]) begin
+      reset_flag_q <= 1'b0;
+    end
+  end
+
+  // bank roles, kept through a core reset like the mapping
+  logic bank_role_clk;
+
+  xbar_clock_gate u_bank_role_gate (
+    .clk         (clk),
+    .enable      (write_done & low_page & (low_index == 4'hA)),
+    .test_enable (scan_en),
+    .gated_clk   (bank_role_clk)
+  );
+
+  always_ff @(posedge bank_role_clk) begin
+    bank_role_q <= hold_wdata[NUM_BANKS-1:0];
+  end
+
+  assign bank_role = bank_role_q;
+
   // read data
   logic [31:0] register_value;
 
@@ -198,11 +226,13 @@ module xbar_reg_core #(
       case (low_index)
         4'h0: register_value = ID_VALUE;
         4'h1: register_value = {31'd0, queue_empty};
+        4'h2: register_value = {31'd0, reset_flag_q};
         4'h3: register_value = {defer_count_q, error_count_q};
         4'h4: register_value = {20'd0, entry_addr_q};
         4'h5: register_value = entry_wdata_lo_q;
         4'h6: register_value = entry_wdata_hi_q;
         4'h9: register_value = entry_rdata_hi_q;
+        4'hA: register_value = 32'(bank_role_q);
         default: register_value = 32'd0;
       endcase
     end

@@ -11,6 +11,7 @@ module xbar_scheduler #(
   output logic [xbar_pkg::NUM_BUSES-1:0] lookup_valid,
   input  logic [xbar_pkg::NUM_BUSES-1:0] enabled,
   input  logic [xbar_pkg::NUM_BUSES-1:0] out_of_range,
+  input  logic [xbar_pkg::NUM_BUSES-1:0] role_mismatch,
   input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0] bank_shared,
   input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0] key_used,
   input  logic [xbar_pkg::NUM_BUSES-1:0][NUM_BANKS-1:0][1:0] key_way,
@@ -74,7 +75,7 @@ module xbar_scheduler #(
   logic [NUM_BUSES-1:0] granted;
 
   for (genvar b = 0; b < NUM_BUSES; b++) begin : gen_request
-    assign legal[b] = ~out_of_range[b] & ~(|bank_shared[b]);
+    assign legal[b] = ~out_of_range[b] & ~role_mismatch[b] & ~(|bank_shared[b]);
     assign request[b] = lookup_valid[b] & enabled[b] & legal[b];
     assign free[b] = ~(|(key_used[b] & busy_now)) & ~(|(action_used[b] & busy_later));
     for (genvar a = 0; a < NUM_BUSES; a++) begin : gen_pair
