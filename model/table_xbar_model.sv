@@ -18,6 +18,7 @@ package table_xbar_model_pkg;
   localparam bit [13:0] ADDR_ENTRY_CMD = 14'h7;
   localparam bit [13:0] ADDR_RDATA_LO = 14'h8;
   localparam bit [13:0] ADDR_RDATA_HI = 14'h9;
+  localparam bit [13:0] ADDR_BANK_ROLE = 14'hA;
 
   // one mapping entry, decoded
   typedef struct packed {
@@ -77,13 +78,15 @@ package table_xbar_model_pkg;
     return slot - 2 < int'(m.action_words);
   endfunction
 
-  function automatic bit is_legal(mapping_t m, int num_banks);
+  // bank_role bit b set: bank b holds action data
+  function automatic bit is_legal(mapping_t m, int num_banks, bit [15:0] bank_role);
     bit [15:0] seen;
     seen = '0;
     for (int w = 0; w < 4; w++)
       for (int slot = 0; slot < 6; slot++)
         if (cell_used(m, w, slot)) begin
           if (int'(m.bank[w][slot]) >= num_banks || seen[m.bank[w][slot]]) return 0;
+          if (bank_role[m.bank[w][slot]] != (slot >= 2)) return 0;
           seen[m.bank[w][slot]] = 1;
         end
     return 1;
@@ -210,6 +213,9 @@ module table_xbar_model
   bit [2:0] entry_known = '0;
   bit [31:0] rdata_hi = '0;
   bit rdata_hi_known = 1'b1;
+  bit [15:0] bank_role = '0;
+  bit bank_role_known = 1'b0;
+  bit reset_flag = 1'b1;
   bit [15:0] error_count = '0;
   bit [15:0] defer_count = '0;
   int error_step = 0;
@@ -259,7 +265,9 @@ module table_xbar_model
   bit [15:0] hold_addr = '0;
   bit hold_write = 1'b0;
   bit [31:0] hold_wdata = '0;
-  bit reset_flag = 1'b1;
+
+  // lookups of enabled tables that entered E1 before BANK_ROLE was first written, for the bench to reject
+  int role_unknown_lookups = 0;
 
   // outputs
   bit [3:0] out_valid = '0;
@@ -326,7 +334,8 @@ module table_xbar_model
     l.late = late;
     l.deferred = 1'b0;
     l.map = decode(map_ctrl[l.table_id], map_grid[l.table_id]);
-    l.legal = is_legal(l.map, NUM_BANKS);
+    l.legal = is_legal(l.map, NUM_BANKS, bank_role);
+    if (l.map.enable && !bank_role_known) role_unknown_lookups++;
     l.key_mask = key_banks(l.map);
     l.action_mask = action_banks(l.map);
     for (int w = 0; w < WAYS; w++) l.row[w] = row_of(l.map, w, l.key);
@@ -501,6 +510,7 @@ module table_xbar_model
     case (index)
       ADDR_ID: return 32'h58420000 | 32'(NUM_BANKS);
       ADDR_STATUS: return {31'b0, queue.size() == 0};
+      ADDR_RESET_FLAG: return {31'b0, reset_flag};
       ADDR_COUNTERS: return {defer_count, error_count};
       ADDR_ENTRY_ADDR: begin
         known = entry_known[0];
@@ -517,6 +527,10 @@ module table_xbar_model
       ADDR_RDATA_HI: begin
         known = rdata_hi_known;
         return rdata_hi;
+      end
+      ADDR_BANK_ROLE: begin
+        known = bank_role_known;
+        return 32'(bank_role[NUM_BANKS-1:0]);
       end
       default: return '0;
     endcase
@@ -536,6 +550,7 @@ module table_xbar_model
       return;
     end
     case (index)
+      ADDR_RESET_FLAG: if (data[0]) reset_flag = 1'b0;
       ADDR_COUNTERS: begin
         error_count = '0;
         defer_count = '0;
@@ -551,6 +566,10 @@ module table_xbar_model
       ADDR_WDATA_HI: begin
         entry_wdata[63:32] = data;
         entry_known[2] = 1'b1;
+      end
+      ADDR_BANK_ROLE: begin
+        bank_role = 16'(data[NUM_BANKS-1:0]);
+        bank_role_known = 1'b1;
       end
       default: ;
     endcase
@@ -597,6 +616,7 @@ module table_xbar_model
 
     if (in_reset) begin
       reset_core();
+      reset_flag = 1'b1;
     end else begin
       // read data of an entry read, one edge after its SRAM edge
       if (read_returning) begin
@@ -714,19 +734,10 @@ module table_xbar_model
       out_rdata = '0;
       out_rdata_known = 1'b1;
       req_level = 1'b0;
-      reset_flag = 1'b1;
     end else begin
-      bit flag;
-      flag = reset_flag;
       case (port_state)
         PORT_IDLE:
-          if (reg_req && reg_addr[15:2] == ADDR_RESET_FLAG) begin
-            out_rdata = {31'b0, reset_flag};
-            out_rdata_known = 1'b1;
-            if (reg_write && reg_wdata[0]) flag = 1'b0;
-            out_ack = 1'b1;
-            port_state = PORT_ACK;
-          end else if (reg_req && !core_reset_seen && !ack_seen) begin
+          if (reg_req && !core_reset_seen && !ack_seen) begin
             hold_addr = reg_addr;
             hold_write = reg_write;
             hold_wdata = reg_wdata;
@@ -747,7 +758,6 @@ module table_xbar_model
             port_state = PORT_IDLE;
           end
       endcase
-      reset_flag = flag | core_reset_seen;
     end
   end
 

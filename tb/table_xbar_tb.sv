@@ -20,6 +20,7 @@ package table_xbar_tb_pkg;
   localparam bit [15:0] REG_ENTRY_CMD = 16'h001C;
   localparam bit [15:0] REG_RDATA_LO = 16'h0020;
   localparam bit [15:0] REG_RDATA_HI = 16'h0024;
+  localparam bit [15:0] REG_BANK_ROLE = 16'h0028;
 
   function automatic bit [15:0] map_addr(int t, int word);
     return 16'(16'h0100 + 16 * t + 4 * word);
@@ -74,6 +75,7 @@ package table_xbar_tb_pkg;
     mapping_t map [16];
     bit [119:0] keys [16][$];
     bit [255:0] row_taken [16];
+    bit [15:0] roles;
     key_t script [4][$];
     port_request_t requests [$];
     int issued;
@@ -84,6 +86,7 @@ package table_xbar_tb_pkg;
     function new();
       foreach (map[t]) map[t] = '0;
       foreach (row_taken[b]) row_taken[b] = '0;
+      roles = '0;
       issued = 0;
       entry_valid = '0;
       entry_addr = '0;
@@ -106,6 +109,16 @@ package table_xbar_tb_pkg;
 
     function void read(bit [15:0] addr);
       request(1'b0, addr, '0);
+    endfunction
+
+    // bits above the banks carry junk, which the block must ignore
+    function void set_roles(bit [15:0] action_banks);
+      write(REG_BANK_ROLE, ($urandom << 10) | 32'(action_banks[9:0]));
+      roles = action_banks & 16'h03FF;
+    endfunction
+
+    function bit legal(int t);
+      return is_legal(map[t], 10, roles);
     endfunction
 
     function void clear_flag();
@@ -230,69 +243,101 @@ package table_xbar_tb_pkg;
       return script[0].size() + script[1].size() + script[2].size() + script[3].size() == 0;
     endfunction
 
+    // banks of each role, in random order
+    function void role_banks(output int key_list [$], output int action_list [$]);
+      key_list.delete();
+      action_list.delete();
+      for (int bank = 0; bank < 10; bank++)
+        if (roles[bank]) action_list.push_back(bank);
+        else key_list.push_back(bank);
+      key_list.shuffle();
+      action_list.shuffle();
+    endfunction
+
+    function mapping_t fitting_shape(int key_banks, int action_banks, bit [6:0] version);
+      mapping_t m;
+      int widths [4];
+      widths = '{0, 1, 2, 4};
+      do m = table_shape($urandom_range(1, 2), $urandom_range(1, 4), widths[$urandom_range(3)], 32, 8'h00, version);
+      while (int'(m.ways) * (m.two_words ? 2 : 1) > key_banks || int'(m.ways) * int'(m.action_words) > action_banks);
+      return m;
+    endfunction
+
     function void random_table(int t);
       mapping_t m;
-      int order [10];
-      int used;
+      int key_list [$];
+      int action_list [$];
       int sizes [4];
-      int widths [4];
+      int next_key;
+      int next_action;
       sizes = '{32, 64, 128, 256};
-      widths = '{0, 1, 2, 4};
-      for (int i = 0; i < 10; i++) order[i] = i;
-      order.shuffle();
-      do begin
-        m = table_shape($urandom_range(1, 2), $urandom_range(1, 4), widths[$urandom_range(3)], 32, 8'h00, 7'(t));
-        used = int'(m.ways) * ((m.two_words ? 2 : 1) + int'(m.action_words));
-      end while (used > 10);
+      role_banks(key_list, action_list);
+      m = fitting_shape(key_list.size(), action_list.size(), 7'(t));
       m.row_size = 9'(sizes[$urandom_range(3)]);
       m.row_base = 8'($urandom) & ~8'(m.row_size - 1);
       m.version = 7'($urandom_range(126));
-      used = 0;
+      next_key = 0;
+      next_action = 0;
       for (int w = 0; w < 4; w++)
         for (int slot = 0; slot < 6; slot++)
-          if (cell_used(m, w, slot)) m.bank[w][slot] = 4'(order[used++]);
+          if (cell_used(m, w, slot) && slot < 2) m.bank[w][slot] = 4'(key_list[next_key++]);
+          else if (cell_used(m, w, slot)) m.bank[w][slot] = 4'(action_list[next_action++]);
       case ($urandom_range(19))
         0: m.enable = 1'b0;
         1: m.bank[0][0] = 4'($urandom_range(10, 15));
         2: m.bank[int'(m.ways) - 1][m.action_words > 0 ? 2 : 0] = m.bank[0][0];
+        3: if (action_list.size() > 0) m.bank[0][0] = 4'(action_list[0]);
+        4: if (m.action_words > 0 && next_key < key_list.size()) m.bank[0][2] = 4'(key_list[next_key]);
         default: ;
       endcase
       program_table(t, m);
     endfunction
 
-    // a table that is legal but for at most one bank named twice or one bank out of range
+    // a table that is legal but for at most one cell, which names a bank twice, a bank out of range or a bank of
+    // the other role
     function mapping_t faulty_table();
       mapping_t m;
+      int key_list [$];
+      int action_list [$];
       int cells [$];
-      int order [10];
-      int widths [4];
+      int next_key;
+      int next_action;
       int first;
-      int second;
-      widths = '{0, 1, 2, 4};
-      do begin
-        m = table_shape($urandom_range(1, 2), $urandom_range(1, 4), widths[$urandom_range(3)], 32, 8'h00,
-                        7'($urandom_range(126)));
-        cells.delete();
-        for (int n = 0; n < 24; n++)
-          if (cell_used(m, n / 6, n % 6)) cells.push_back(n);
-      end while (cells.size() > 11);
-      for (int i = 0; i < 10; i++) order[i] = i;
-      order.shuffle();
+      bit first_key;
+      role_banks(key_list, action_list);
+      m = fitting_shape(key_list.size(), action_list.size(), 7'($urandom_range(126)));
+      next_key = 0;
+      next_action = 0;
+      for (int n = 0; n < 24; n++)
+        if (cell_used(m, n / 6, n % 6)) begin
+          cells.push_back(n);
+          if (n % 6 < 2) m.bank[n / 6][n % 6] = 4'(key_list[next_key++]);
+          else m.bank[n / 6][n % 6] = 4'(action_list[next_action++]);
+        end
       cells.shuffle();
-      for (int i = 0; i < cells.size() && i < 10; i++) m.bank[cells[i] / 6][cells[i] % 6] = 4'(order[i]);
       first = cells[0];
-      second = cells[cells.size() - 1];
-      if (cells.size() == 11) m.bank[second / 6][second % 6] = m.bank[first / 6][first % 6];
-      else if (cells.size() > 1 && $urandom_range(1) == 0) m.bank[second / 6][second % 6] = m.bank[first / 6][first % 6];
-      else if ($urandom_range(1) == 0) m.bank[first / 6][first % 6] = 4'($urandom_range(10, 15));
+      first_key = first % 6 < 2;
+      case ($urandom_range(3))
+        0: foreach (cells[i])
+          if (i > 0 && (cells[i] % 6 < 2) == first_key) begin
+            m.bank[cells[i] / 6][cells[i] % 6] = m.bank[first / 6][first % 6];
+            break;
+          end
+        1: m.bank[first / 6][first % 6] = 4'($urandom_range(10, 15));
+        2: if (first_key && action_list.size() > 0)
+          m.bank[first / 6][first % 6] = 4'(action_list[$urandom_range(action_list.size() - 1)]);
+        else if (!first_key)
+          m.bank[first / 6][first % 6] = 4'(key_list[$urandom_range(key_list.size() - 1)]);
+        default: ;
+      endcase
       return m;
     endfunction
 
     function void random_port_work();
       int t;
       t = $urandom_range(15);
-      case ($urandom_range(9))
-        0, 1, 2: if (map[t].ways != 0 && is_legal(map[t], 10)) add_entries(t, 1);
+      case ($urandom_range(10))
+        0, 1, 2: if (map[t].ways != 0 && legal(t)) add_entries(t, 1);
         3: if (keys[t].size() > 0) begin
           int way;
           way = $urandom_range(int'(map[t].ways) - 1);
@@ -303,6 +348,10 @@ package table_xbar_tb_pkg;
         6: if (map[t].ways != 0) set_enable(t, !map[t].enable);
         7: write(REG_COUNTERS, $urandom);
         8: read(map_addr(t, $urandom_range(3)));
+        9: begin
+          write(REG_BANK_ROLE, 32'(roles ^ (16'h1 << $urandom_range(9))));
+          write(REG_BANK_ROLE, 32'(roles));
+        end
         default: begin
           if (map[t].ways != 0) set_enable(t, 1'b1);
           entry_write($urandom_range(15), $urandom_range(255), {$urandom, $urandom});
@@ -461,6 +510,17 @@ module table_xbar_tb;
   int late_results = 0;
   int bus_errors [4] = '{0, 0, 0, 0};
 
+  // results of the directed cases, in the order they leave
+  typedef struct {
+    int bus;
+    int latency;
+    bit hit;
+    bit error;
+  } result_t;
+
+  bit record_results = 1'b0;
+  result_t recorded [$];
+
   task automatic compare_results();
     for (int b = 0; b < 4; b++) begin
       if (res_valid[b] !== ref_valid[b]) fail($sformatf("bus %0d res_valid %b, model %b", b, res_valid[b], ref_valid[b]));
@@ -490,6 +550,7 @@ module table_xbar_tb;
       if (!track_latency) continue;
       if (key_cycles[b].size() == 0) fail($sformatf("bus %0d result without a key", b));
       latency = int'(clk_count + 1 - key_cycles[b].pop_front());
+      if (record_results) recorded.push_back('{b, latency, res_hit[b], res_error[b]});
       if (latency != (ref_late[b] ? 9 : 8)) fail($sformatf("bus %0d latency %0d", b, latency));
       if (ref_late[b]) late_results++;
       if (!ref_deferred[b] && latency > max_latency) max_latency = latency;
@@ -529,6 +590,8 @@ module table_xbar_tb;
       compare_results();
       measure_results();
     end
+    // BANK_ROLE is undefined until written, so the bench writes it before it enables a table
+    if (model.role_unknown_lookups > 0) fail("lookup of an enabled table before BANK_ROLE was written");
     drive_keys();
   end
 
@@ -628,12 +691,10 @@ module table_xbar_tb;
     wait_cycles(4);
   endtask
 
-  // a core reset is asserted and released between clk edges, and lasts at least three reg_clk cycles
+  // a core reset is asserted and released between clk edges
   task automatic core_reset(int cycles, real phase);
-    int shortest;
-    shortest = int'($ceil(3.0 * reg_period_ns / period_ns)) + 1;
     rst_n = 1'b0;
-    repeat (cycles > shortest ? cycles : shortest) @(negedge clk);
+    repeat (cycles) @(negedge clk);
     #(period_ns * phase) rst_n = 1'b1;
   endtask
 
@@ -653,6 +714,7 @@ module table_xbar_tb;
   // four buses on four tables on disjoint banks, a key every cycle
   task automatic test_workload();
     mapping_t m;
+    tables.set_roles(16'h030A);
     m = table_shape(1, 2, 1, 64, 8'h40, 7'h11);
     m.bank[0][0] = 0;
     m.bank[0][2] = 1;
@@ -699,6 +761,8 @@ module table_xbar_tb;
   // packed banks, shared tables and slips
   task automatic test_conflicts();
     mapping_t m;
+    bit [31:0] counters;
+    tables.set_roles(16'h0246);
     tables.program_table(1, one_way(0, 1, 64, 8'h00, 7'h01));
     tables.program_table(2, one_way(0, 2, 64, 8'h40, 7'h02));
     tables.program_table(3, one_way(3, 1, 64, 8'h80, 7'h03));
@@ -712,20 +776,28 @@ module table_xbar_tb;
     m.bank[0][1] = 3;
     tables.program_table(6, m);
     tables.program_table(7, one_way(3, -1, 32, 8'hC0, 7'h07));
+    tables.program_table(8, one_way(0, 3, 32, 8'hA0, 7'h08));
     for (int t = 1; t <= 7; t++) tables.add_entries(t, 4);
+    tables.write(REG_COUNTERS, 0);
     port_flush();
     track_latency = 1'b1;
 
-    // packed key bank, packed action bank, key bank held for an action read
+    // packed key bank, packed action bank
     tables.put(0, 0, 1);
     tables.put(1, 0, 2);
     settle();
     tables.put(0, 0, 1);
     tables.put(2, 0, 3);
     settle();
+
+    // tables keyed in an action bank or reading action data from a key bank are not legal, and take no bank
     tables.put(0, 0, 1);
     tables.put(1, 3, 4);
+    tables.put(1, 6, 8);
+    tables.put(2, 6, 2);
     settle();
+    read_now(REG_COUNTERS, counters);
+    if (counters != 32'h0002_0002) fail($sformatf("counters %h after the packed and illegal cases", counters));
     tables.check_counters();
     port_flush();
 
@@ -790,15 +862,22 @@ module table_xbar_tb;
     port_flush();
 
     // every bank as a shared key bank and as a shared action bank, for every pair of buses
+    // The banks of one parity hold keys in the first half and action data in the second.
     for (int half = 0; half < 2; half++) begin
       int offset;
+      int key_bank [5];
+      int action_bank [5];
       for (int j = 0; j < 5; j++) begin
-        int k;
-        k = 5 * half + j;
-        tables.program_table(3 * j + 1, one_way(k, (k + 1) % 10, 32, 8'h00, 7'(3 * j + 16)));
-        tables.program_table(3 * j + 2, one_way(k, (k + 2) % 10, 32, 8'h20, 7'(3 * j + 17)));
-        tables.program_table(3 * j + 3, one_way((k + 3) % 10, (k + 1) % 10, 32, 8'h40, 7'(3 * j + 18)));
+        key_bank[j] = 2 * j + half;
+        action_bank[j] = 2 * j + 1 - half;
       end
+      tables.set_roles(half ? 16'h0155 : 16'h02AA);
+      for (int j = 0; j < 5; j++) begin
+        tables.program_table(3 * j + 1, one_way(key_bank[j], action_bank[j], 32, 8'h00, 7'(3 * j + 16)));
+        tables.program_table(3 * j + 2, one_way(key_bank[j], action_bank[(j + 1) % 5], 32, 8'h20, 7'(3 * j + 17)));
+        tables.program_table(3 * j + 3, one_way(key_bank[(j + 1) % 5], action_bank[j], 32, 8'h40, 7'(3 * j + 18)));
+      end
+      for (int t = 1; t <= 15; t++) tables.add_entries(t, 2);
       port_flush();
       offset = 0;
       for (int j = 0; j < 5; j++)
@@ -837,6 +916,7 @@ module table_xbar_tb;
     bit [31:0] counters;
     // request sync, head wait, read data, acknowledge sync and the controller's own edges
     entry_bound_ns = (4 + 21 + 2) * period_ns + 5 * reg_period_ns;
+    tables.set_roles(16'h0032);
     tables.program_table(9, one_way(0, 1, 64, 8'h00, 7'h15));
     m = table_shape(2, 1, 2, 128, 8'h00, 7'h16);
     m.bank[0] = {4'd0, 4'd0, 4'd5, 4'd4, 4'd3, 4'd2};
@@ -899,7 +979,7 @@ module table_xbar_tb;
   endtask
 
   // every register, unmapped addresses, the reset flag
-  bit [15:0] unmapped [9] = '{16'h0028, 16'h002C, 16'h003C, 16'h0040, 16'h00FC, 16'h0200, 16'h2000, 16'h8000, 16'hFFFC};
+  bit [15:0] unmapped [9] = '{16'h002C, 16'h0030, 16'h003C, 16'h0040, 16'h00FC, 16'h0200, 16'h2000, 16'h8000, 16'hFFFC};
 
   task automatic test_registers();
     bit [31:0] value;
@@ -911,7 +991,13 @@ module table_xbar_tb;
     tables.read(REG_RESET_FLAG);
     tables.write(REG_RESET_FLAG | 16'h2, 32'h1);
     tables.read(REG_RESET_FLAG);
+    tables.write(REG_RESET_FLAG, 32'h0);
+    tables.read(REG_RESET_FLAG);
     tables.check_counters();
+    for (int i = 0; i < 3; i++) begin
+      tables.write(REG_BANK_ROLE | 16'(i), i == 0 ? 32'hFFFF_FFFF : i == 1 ? 32'h0 : $urandom);
+      tables.read(REG_BANK_ROLE | 16'(2 - i));
+    end
     tables.write(REG_ENTRY_ADDR, 32'hFFFF_FFFF);
     tables.read(REG_ENTRY_ADDR);
     value = $urandom;
@@ -954,6 +1040,8 @@ module table_xbar_tb;
     // its grid is written gives results that the model cannot know.
     value = $urandom;
     for (int pass = 0; pass < 2; pass++) begin
+      tables.write(REG_BANK_ROLE, value);
+      tables.read(REG_BANK_ROLE);
       for (int t = 0; t < 16; t++)
         for (int i = 1; i <= 4; i++) tables.write(map_addr(t, i % 4), value ^ (32'h9E3779B9 * (4 * t + i % 4)));
       for (int t = 0; t < 16; t++)
@@ -983,6 +1071,7 @@ module table_xbar_tb;
   // tables of the reset runs: two buses on one table keep slips in flight
   task automatic traffic_tables();
     mapping_t m;
+    tables.set_roles(16'h030A);
     m = table_shape(1, 2, 1, 64, 8'h40, 7'h11);
     m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd1, 4'd0, 4'd0};
     m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd3, 4'd0, 4'd2};
@@ -1014,10 +1103,11 @@ module table_xbar_tb;
     mapping_t m;
     m = tables.map[t];
     m.version = 7'(i);
-    case (i % 4)
+    case (i % 5)
       0: tables.set_ctrl(t, m);
       1: tables.read(REG_COUNTERS);
       2: tables.write(REG_ENTRY_ADDR, $urandom);
+      3: tables.write(REG_RESET_FLAG, 32'h1);
       default: tables.read(map_addr(t, 1));
     endcase
   endfunction
@@ -1037,7 +1127,7 @@ module table_xbar_tb;
     port_flush();
     wait_cycles(40);
 
-    // the flag answers while the core is in reset, and a clear does not hold against the reset
+    // accesses wait while the core is in reset, and a clear raised during the reset is carried out after it
     fork
       core_reset(int'(20.0 * reg_period_ns / period_ns), 0.4);
       begin
@@ -1052,13 +1142,14 @@ module table_xbar_tb;
     port_flush();
     wait_cycles(20);
 
-    for (int i = 0; i < 28; i++) begin
+    // resets of one to five cycles, some too short for the register domain to see
+    for (int i = 0; i < 30; i++) begin
       int t;
       t = i % 2 ? 3 : 15;
       swept_transfer(i, t);
       wait (reg_req === 1'b1);
       repeat (i) @(negedge clk);
-      #(period_ns * 0.25) core_reset(3 + i % 3, 0.3);
+      #(period_ns * 0.25) core_reset(1 + i % 5, 0.3);
       // first access after the reset, raised as soon as the port is free
       tables.read(map_addr(t, 0));
       port_flush();
@@ -1073,7 +1164,9 @@ module table_xbar_tb;
 
   // register port reset alone, at every phase of a transfer
   task automatic test_reset_port();
+    bit [31:0] flag;
     traffic_tables();
+    tables.write(REG_RESET_FLAG, 32'h1);
     wait_cycles(40);
     for (int i = 0; i < 30; i++) begin
       int t;
@@ -1086,8 +1179,8 @@ module table_xbar_tb;
       port_flush();
       // first access after the reset ends
       tables.read(map_addr(t, 0));
-      tables.clear_flag();
-      port_flush();
+      read_now(REG_RESET_FLAG, flag);
+      if (flag != 0) fail("RESET_FLAG set by a register port reset");
     end
 
     // a port reset while an entry read waits for its data: the read completes without an acknowledge
@@ -1112,24 +1205,25 @@ module table_xbar_tb;
   task automatic test_mapping();
     mapping_t m;
     bit [119:0] key;
+    tables.set_roles(16'h03C0);
     m = table_shape(1, 4, 0, 32, 8'h20, 7'h05);
     for (int w = 0; w < 4; w++) m.bank[w][0] = 4'(w);
     tables.program_table(5, m);
     m = table_shape(2, 3, 1, 64, 8'h80, 7'h06);
-    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd5, 4'd4};
-    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd8, 4'd7};
-    m.bank[2] = {4'd0, 4'd0, 4'd0, 4'd2, 4'd1, 4'd0};
+    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd1, 4'd0};
+    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd7, 4'd3, 4'd2};
+    m.bank[2] = {4'd0, 4'd0, 4'd0, 4'd8, 4'd5, 4'd4};
     tables.program_table(6, m);
     m = table_shape(1, 1, 4, 128, 8'h00, 7'h07);
-    m.bank[0] = {4'd7, 4'd6, 4'd5, 4'd4, 4'd0, 4'd8};
+    m.bank[0] = {4'd9, 4'd8, 4'd7, 4'd6, 4'd0, 4'd4};
     tables.program_table(7, m);
     m = table_shape(1, 2, 2, 32, 8'hE0, 7'h08);
-    m.bank[0] = {4'd0, 4'd0, 4'd1, 4'd0, 4'd0, 4'd9};
-    m.bank[1] = {4'd0, 4'd0, 4'd4, 4'd3, 4'd0, 4'd2};
+    m.bank[0] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd0, 4'd5};
+    m.bank[1] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd0, 4'd0};
     tables.program_table(8, m);
     m = table_shape(1, 2, 1, 32, 8'hC0, 7'h09);
-    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd0, 4'd5};
-    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd0, 4'd7};
+    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd0, 4'd1};
+    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd0, 4'd3};
     tables.program_table(9, m);
     tables.add_entries(5, 8);
     tables.add_entries(6, 6);
@@ -1144,7 +1238,8 @@ module table_xbar_tb;
       void'(tables.add_entry(9, 1, random_key()));
     end
 
-    // a disabled table on the same banks, and illegal ones: a bank out of range, a bank twice
+    // a disabled table on the same banks, and illegal ones: a bank out of range, a bank twice, a key cell in an
+    // action bank, an action cell in a key bank
     m = tables.map[9];
     m.enable = 1'b0;
     tables.program_table(10, m);
@@ -1156,17 +1251,25 @@ module table_xbar_tb;
     tables.keys[11] = tables.keys[9];
     m = tables.map[8];
     m.version = 7'h0C;
-    m.bank[1][3] = 4'd9;
+    m.bank[1][3] = 4'd6;
     tables.program_table(12, m);
     tables.keys[12] = tables.keys[8];
     m = tables.map[5];
     m.ways = 3'd2;
     tables.program_table(13, m);
     tables.keys[13] = tables.keys[5];
+    m = tables.map[9];
+    m.bank[1][0] = 4'd8;
+    tables.program_table(14, m);
+    tables.keys[14] = tables.keys[9];
+    m = tables.map[9];
+    m.bank[0][2] = 4'd4;
+    tables.program_table(15, m);
+    tables.keys[15] = tables.keys[9];
     port_flush();
 
     for (int b = 0; b < 4; b++) begin
-      stream_tables[b] = 16'b0011_1111_1110_0000;
+      stream_tables[b] = 16'b1111_1111_1110_0000;
       stream_percent[b] = 70;
     end
     wait_cycles(500);
@@ -1186,10 +1289,17 @@ module table_xbar_tb;
       port_flush();
       wait_cycles(10);
       tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 4, 128, 8'h00, 7'h07));
-      tables.write(map_addr(7, 1), {4'd0, 4'd0, 4'd6, 4'd7, 4'd4, 4'd5, 4'd0, 4'd8});
+      tables.write(map_addr(7, 1), {4'd0, 4'd0, 4'd8, 4'd9, 4'd6, 4'd7, 4'd0, 4'd4});
       port_flush();
       wait_cycles(10);
-      tables.write(map_addr(7, 1), {4'd0, 4'd0, 4'd7, 4'd6, 4'd5, 4'd4, 4'd0, 4'd8});
+      tables.write(map_addr(7, 1), {4'd0, 4'd0, 4'd9, 4'd8, 4'd7, 4'd6, 4'd0, 4'd4});
+      tables.write(REG_BANK_ROLE, 32'h0340);
+      port_flush();
+      wait_cycles(5);
+      tables.write(REG_BANK_ROLE, 32'h03C1);
+      port_flush();
+      wait_cycles(5);
+      tables.set_roles(16'h03C0);
       tables.set_enable(9, 1'b0);
       port_flush();
       wait_cycles(5);
@@ -1204,8 +1314,11 @@ module table_xbar_tb;
     drain();
     tables.check_counters();
 
-    // one bank named twice or out of range, at random cells, looked up on every bus
+    // one bank named twice, out of range or of the other role, at random cells, looked up on every bus
     for (int round = 0; round < 8; round++) begin
+      bit [15:0] roles;
+      do roles = 16'($urandom) & 16'h03FF; while ($countones(roles) < 2 || $countones(roles) > 7);
+      tables.set_roles(roles);
       for (int t = 0; t < 16; t++) tables.program_table(t, tables.faulty_table());
       port_flush();
       for (int t = 0; t < 16; t++)
@@ -1267,18 +1380,19 @@ module table_xbar_tb;
         foreach (cells[k]) if (int'(m.bank[cells[k] / 6][cells[k] % 6]) == hit_bank[hit_way]) holder = cells[k];
         if (holder >= 0) m.bank[holder / 6][holder % 6] = m.bank[hit_way][0];
         m.bank[hit_way][0] = 4'(hit_bank[hit_way]);
+        tables.set_roles(action_banks(m));
         tables.program_table(1, m);
         port_flush();
         for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
         settle();
 
-        // one cell named twice or out of range, in the grid word that holds it
+        // one cell named twice or out of range, in the grid word that holds it, then one cell of the other role
         for (int i = 0; i < 3; i++) begin
           mapping_t faulty;
           int changed;
           int other;
           changed = cells[$urandom_range(cells.size() - 1)];
-          other = cells[$urandom_range(cells.size() - 1)];
+          do other = cells[$urandom_range(cells.size() - 1)]; while (cells.size() > 1 && other == changed);
           faulty = m;
           faulty.bank[changed / 6][changed % 6] = i == 2 ? 4'($urandom_range(10, 15)) : m.bank[other / 6][other % 6];
           for (int n = 8 * (changed / 8); n < 8 * (changed / 8) + 8; n++) grid_word[4 * (n % 8) +: 4] = faulty.bank[n / 6][n % 6];
@@ -1288,6 +1402,17 @@ module table_xbar_tb;
           wait_cycles(4);
           for (int n = 8 * (changed / 8); n < 8 * (changed / 8) + 8; n++) grid_word[4 * (n % 8) +: 4] = m.bank[n / 6][n % 6];
           tables.write(map_addr(1, 1 + changed / 8), grid_word);
+          port_flush();
+          settle();
+        end
+        for (int i = 0; i < 2; i++) begin
+          int changed;
+          changed = cells[$urandom_range(cells.size() - 1)];
+          tables.write(REG_BANK_ROLE, 32'(tables.roles ^ (16'h1 << m.bank[changed / 6][changed % 6])));
+          port_flush();
+          for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
+          wait_cycles(4);
+          tables.write(REG_BANK_ROLE, 32'(tables.roles));
           port_flush();
           settle();
         end
@@ -1304,6 +1429,7 @@ module table_xbar_tb;
         m.bank[w][0] = 4'((rotation + 4 + w) % 10);
         m.bank[w][2] = 4'((rotation + w) % 10);
       end
+      tables.set_roles(action_banks(m));
       tables.program_table(2, m);
       for (int w = 0; w < 4; w++)
         do way_keys[w] = random_key(); while (!tables.add_entry(2, w, way_keys[w]));
@@ -1318,17 +1444,316 @@ module table_xbar_tb;
     tables.check_counters();
   endtask
 
+  // directed cases: one entry for each key, in a way of its own table, and the results each bus gave
+  function automatic bit [119:0] stored_key(int t, int way);
+    bit [119:0] key;
+    do key = random_key(); while (!tables.add_entry(t, way, key));
+    return key;
+  endfunction
+
+  // outcomes are h (hit), m (miss) and e (res_error), with one latency digit for each result
+  task automatic expect_bus(string what, int b, string outcomes, string latencies);
+    string seen_outcomes;
+    string seen_latencies;
+    seen_outcomes = "";
+    seen_latencies = "";
+    foreach (recorded[i])
+      if (recorded[i].bus == b) begin
+        seen_outcomes = {seen_outcomes, recorded[i].error ? "e" : recorded[i].hit ? "h" : "m"};
+        seen_latencies = {seen_latencies, $sformatf("%0d", recorded[i].latency)};
+      end
+    if (seen_outcomes != outcomes || seen_latencies != latencies)
+      fail($sformatf("%s, bus %0d: results %s with latencies %s, expected %s with %s", what, b, seen_outcomes,
+                     seen_latencies, outcomes, latencies));
+  endtask
+
+  task automatic expect_counters(string what, int errors, int deferrals);
+    bit [31:0] counters;
+    read_now(REG_COUNTERS, counters);
+    if (counters != {16'(deferrals), 16'(errors)})
+      fail($sformatf("%s: %0d errors and %0d deferrals counted, expected %0d and %0d", what, counters[15:0],
+                     counters[31:16], errors, deferrals));
+    tables.write(REG_COUNTERS, 0);
+    port_flush();
+  endtask
+
+  // table 1 looked up at cycles 0 to 2 on one bus, table 2 at two cycles from a given one on another
+  task automatic role_pattern(int bus_a, int bus_b, int offset_b, bit [119:0] key_a [3], bit [119:0] key_b [2]);
+    recorded.delete();
+    for (int i = 0; i < 3; i++) tables.put_key(bus_a, i, 1, key_a[i]);
+    for (int i = 0; i < 2; i++) tables.put_key(bus_b, offset_b + i, 2, key_b[i]);
+    settle();
+  endtask
+
+  // a table keyed in another table's action bank, per-cell role legality, and a change of BANK_ROLE in flight
+  task automatic test_bank_roles();
+    mapping_t m;
+    mapping_t faulty;
+    bit [119:0] key_a [3];
+    bit [119:0] key_b [2];
+    bit [119:0] key_c [2];
+    string outcomes;
+    int changes;
+    track_latency = 1'b1;
+    record_results = 1'b1;
+
+    // A keyed in bank 1 with its action data in bank 0, B keyed in other rows of bank 0
+    // Bank 0 is an action bank, so B is not legal. Without the role rule, the action reads of the three A lookups
+    // held bank 0 at the edges that both B lookups needed, before and after their deferral.
+    tables.set_roles(16'h0001);
+    tables.program_table(1, one_way(1, 0, 32, 8'h00, 7'h21));
+    tables.program_table(2, one_way(0, -1, 32, 8'h40, 7'h22));
+    foreach (key_a[i]) key_a[i] = stored_key(1, 0);
+    foreach (key_b[i]) key_b[i] = stored_key(2, 0);
+    tables.write(REG_COUNTERS, 0);
+    port_flush();
+    role_pattern(0, 0, 3, key_a, key_b);
+    expect_bus("B keyed in an action bank", 0, "hhhee", "88888");
+    expect_counters("B keyed in an action bank", 2, 0);
+
+    // B keyed in bank 1 beside A, in rows of its own
+    tables.program_table(2, one_way(1, -1, 32, 8'h40, 7'h23));
+    foreach (key_b[i]) key_b[i] = stored_key(2, 0);
+    port_flush();
+    role_pattern(0, 0, 3, key_a, key_b);
+    expect_bus("A and B on one bus", 0, "hhhhh", "88888");
+    expect_counters("A and B on one bus", 0, 0);
+    role_pattern(0, 1, 3, key_a, key_b);
+    expect_bus("A and B on two buses", 0, "hhh", "888");
+    expect_bus("A and B on two buses", 1, "hh", "88");
+    expect_counters("A and B on two buses", 0, 0);
+
+    // meeting once in one grant cycle, the higher bus is deferred and stays slipped for its next lookup
+    role_pattern(0, 1, 2, key_a, key_b);
+    expect_bus("A and B meeting, A on the lower bus", 0, "hhh", "888");
+    expect_bus("A and B meeting, A on the lower bus", 1, "hh", "99");
+    expect_counters("A and B meeting, A on the lower bus", 0, 1);
+
+    // with B on the lower bus, the slipped A meets B's next lookup as well, and each is deferred once
+    role_pattern(1, 0, 2, key_a, key_b);
+    expect_bus("A and B meeting twice", 1, "hhh", "889");
+    expect_bus("A and B meeting twice", 0, "hh", "89");
+    expect_counters("A and B meeting twice", 0, 2);
+
+    // C as table 3 and as table 4, two ways of two key words and two action words
+    // Table 4 takes one cell of the other role at a time, bank 0 for a key cell and bank 1 for an action cell,
+    // which C does not use. Bus 1 looks C up in the same cycles, and is never deferred by the illegal table.
+    tables.set_roles(16'h03C1);
+    m = table_shape(2, 2, 2, 32, 8'h80, 7'h24);
+    m.bank[0] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd3, 4'd2};
+    m.bank[1] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd5, 4'd4};
+    tables.program_table(3, m);
+    key_c[0] = stored_key(3, 0);
+    key_c[1] = stored_key(3, 1);
+    for (int n = 0; n < 12; n++) begin
+      if (!cell_used(m, n / 6, n % 6)) continue;
+      faulty = m;
+      faulty.bank[n / 6][n % 6] = n % 6 < 2 ? 4'd0 : 4'd1;
+      tables.program_table(4, faulty);
+      port_flush();
+      recorded.delete();
+      for (int i = 0; i < 2; i++) begin
+        tables.put_key(0, i, 4, key_c[i]);
+        tables.put_key(1, i, 3, key_c[i]);
+      end
+      settle();
+      expect_bus($sformatf("cell %0d of the other role", n), 0, "ee", "88");
+      expect_bus($sformatf("cell %0d of the other role", n), 1, "hh", "88");
+    end
+    expect_counters("cells of the other role", 16, 0);
+
+    // the same table legal on both buses, for contrast
+    tables.program_table(4, m);
+    port_flush();
+    recorded.delete();
+    tables.put_key(0, 0, 4, key_c[0]);
+    tables.put_key(1, 0, 3, key_c[0]);
+    settle();
+    expect_bus("C legal on two buses", 0, "h", "8");
+    expect_bus("C legal on two buses", 1, "h", "9");
+    expect_counters("C legal on two buses", 0, 1);
+
+    // every bank's role flipped alone: a used bank makes C illegal, an unused one changes nothing
+    for (int bank = 0; bank < 10; bank++) begin
+      bit used;
+      used = bank >= 2;
+      tables.write(REG_BANK_ROLE, 32'(tables.roles ^ (16'h1 << bank)));
+      port_flush();
+      recorded.delete();
+      for (int i = 0; i < 2; i++) tables.put_key(1, i, 3, key_c[i]);
+      settle();
+      expect_bus($sformatf("role of bank %0d flipped", bank), 1, used ? "ee" : "hh", "88");
+    end
+    tables.write(REG_BANK_ROLE, 32'(tables.roles));
+    expect_counters("roles flipped", 16, 0);
+
+    // a role change takes effect at one lookup entering E1, and its undoing at another
+    recorded.delete();
+    stream_table[1] = 4'd3;
+    stream_percent[1] = 100;
+    hit_percent[1] = 100;
+    wait_cycles(20);
+    tables.write(REG_BANK_ROLE, 32'(tables.roles ^ 16'h0100));
+    port_flush();
+    wait_cycles(20);
+    tables.write(REG_BANK_ROLE, 32'(tables.roles));
+    port_flush();
+    wait_cycles(20);
+    drain();
+    outcomes = "";
+    changes = 0;
+    foreach (recorded[i]) begin
+      outcomes = {outcomes, recorded[i].error ? "e" : recorded[i].hit ? "h" : "m"};
+      if (i > 0 && recorded[i].error != recorded[i - 1].error) changes++;
+    end
+    if (changes != 2 || outcomes.substr(0, 0) != "h" || outcomes.substr(outcomes.len() - 1, outcomes.len() - 1) != "h")
+      fail($sformatf("results around a role change: %s", outcomes));
+    record_results = 1'b0;
+  endtask
+
+  // core resets of every length set the flag, and a register port reset changes no register
+  task automatic expect_flag(string what, bit expected);
+    bit [31:0] flag;
+    read_now(REG_RESET_FLAG, flag);
+    if (flag != 32'(expected)) fail($sformatf("RESET_FLAG %h %s", flag, what));
+  endtask
+
+  task automatic expect_misses(string what);
+    longint hits_before;
+    longint results_before;
+    wait_cycles(10);
+    hits_before = hit_results;
+    results_before = result_count;
+    wait_cycles(30);
+    if (hit_results != hits_before || result_count - results_before < 60)
+      fail($sformatf("%0d hits in %0d results %s", hit_results - hits_before, result_count - results_before, what));
+  endtask
+
+  task automatic expect_hits(string what);
+    longint hits_before;
+    hits_before = hit_results;
+    wait_cycles(30);
+    if (hit_results - hits_before < 30) fail($sformatf("%0d hits %s", hit_results - hits_before, what));
+  endtask
+
+  task automatic test_reset_flag();
+    bit [31:0] values_before [6];
+    bit [31:0] values_after [6];
+    bit [15:0] addresses [6];
+    bit [31:0] first;
+    bit [31:0] second;
+    bit seen;
+    traffic_tables();
+    stream_percent = '{100, 100, 100, 100};
+    tables.write(REG_RESET_FLAG, 32'h1);
+    port_flush();
+    expect_flag("after a clear", 1'b0);
+    expect_hits("before the resets");
+
+    // rst_n low for 3 ns just after a reg_clk edge: the core leaves reset before the next reg_clk edge
+    @(posedge reg_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(3.0) rst_n = 1'b1;
+    seen = 1'b0;
+    repeat (3) begin
+      @(negedge reg_clk);
+      if (model.crst_s1) seen = 1'b1;
+    end
+    if (seen) fail("the register domain saw the short core reset");
+    expect_flag("after a core reset shorter than a reg_clk cycle", 1'b1);
+    expect_misses("after a short core reset");
+    tables.write(REG_RESET_FLAG, 32'h1);
+    port_flush();
+    expect_flag("cleared after the short core reset", 1'b0);
+    enable_traffic_tables();
+    port_flush();
+    expect_hits("with the tables enabled again");
+
+    // rst_n low for less than a clk cycle, between two clk edges
+    @(negedge clk);
+    #(period_ns * 0.2) rst_n = 1'b0;
+    #(period_ns * 0.2) rst_n = 1'b1;
+    expect_flag("after a core reset between two clk edges", 1'b1);
+    expect_misses("after a core reset between two clk edges");
+
+    // a register port reset alone, with the flag clear and then set
+    addresses = '{REG_RESET_FLAG, REG_ENTRY_ADDR, REG_WDATA_LO, REG_WDATA_HI, REG_BANK_ROLE, map_addr(3, 0)};
+    tables.write(REG_RESET_FLAG, 32'h1);
+    tables.write(REG_ENTRY_ADDR, $urandom & 32'hFFF);
+    tables.write(REG_WDATA_LO, $urandom);
+    tables.write(REG_WDATA_HI, $urandom);
+    tables.entry_valid = '0;
+    enable_traffic_tables();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (addresses[i]) read_now(addresses[i], values_before[i]);
+      port_reset(3);
+      foreach (addresses[i]) read_now(addresses[i], values_after[i]);
+      foreach (addresses[i])
+        if (values_after[i] != values_before[i])
+          fail($sformatf("register %h reads %h after a register port reset, %h before", addresses[i], values_after[i], values_before[i]));
+      if (values_before[0] != 32'(pass)) fail($sformatf("RESET_FLAG %h ahead of port reset %0d", values_before[0], pass));
+      expect_hits("after a register port reset");
+      if (pass == 0) begin
+        @(negedge clk);
+        #(period_ns * 0.3) core_reset(4, 0.3);
+        enable_traffic_tables();
+        port_flush();
+      end
+    end
+
+    // a long core reset, with a read and a clear of the flag raised while it lasts
+    tables.write(REG_RESET_FLAG, 32'h1);
+    enable_traffic_tables();
+    port_flush();
+    fork
+      begin
+        @(negedge clk);
+        #(period_ns * 0.3) core_reset(int'(6.0 * reg_period_ns / period_ns), 0.3);
+      end
+      begin
+        @(negedge reg_clk);
+        read_now(REG_RESET_FLAG, first);
+        tables.write(REG_RESET_FLAG, 32'h1);
+        read_now(REG_RESET_FLAG, second);
+      end
+    join
+    if (first != 32'h1 || second != 32'h0)
+      fail($sformatf("RESET_FLAG read %h, then %h after a clear, across a long core reset", first, second));
+    expect_misses("after a long core reset");
+
+    // only a write with bit 0 set clears the flag
+    @(negedge clk);
+    #(period_ns * 0.3) core_reset(2, 0.3);
+    // first access after the reset ends
+    tables.write(REG_RESET_FLAG, 32'hFFFF_FFFE);
+    port_flush();
+    expect_flag("after a write with bit 0 clear", 1'b1);
+    tables.write(REG_RESET_FLAG, 32'h0000_0001);
+    port_flush();
+    expect_flag("after a write of 1", 1'b0);
+    tables.write(REG_RESET_FLAG, 32'hFFFF_FFFF);
+    port_flush();
+    expect_flag("after a second clear", 1'b0);
+    enable_traffic_tables();
+    port_flush();
+    expect_hits("at the end");
+  endtask
+
   // random tables, traffic and register work
   task automatic test_random();
     bit [15:0] used;
+    bit [15:0] roles;
     used = '0;
+    do roles = 16'($urandom) & 16'h03FF; while ($countones(roles) < 2 || $countones(roles) > 6);
+    tables.set_roles(roles);
     for (int i = 0; i < 6; i++) begin
       int t;
       t = $urandom_range(15);
       tables.random_table(t);
       used[t] = 1'b1;
     end
-    for (int t = 0; t < 16; t++) if (used[t] && is_legal(tables.map[t], 10)) tables.add_entries(t, $urandom_range(3, 6));
+    for (int t = 0; t < 16; t++) if (used[t] && tables.legal(t)) tables.add_entries(t, $urandom_range(3, 6));
     port_flush();
     for (int b = 0; b < 4; b++) begin
       do stream_tables[b] = used & 16'($urandom); while (stream_tables[b] == 0);
@@ -1358,7 +1783,8 @@ module table_xbar_tb;
     if (HASH_ROWS[119:0] != 120'h17462664e1b3ac8b9a74abe124b63a) fail("hash rows differ from the specification");
     #(0.01);
     power_up();
-    watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" || test_name == "grid" ? 40000 : 15000;
+    watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" || test_name == "grid" ||
+                      test_name == "reset_flag" || test_name == "conflicts" ? 40000 : 15000;
     case (test_name)
       "workload": test_workload();
       "conflicts": test_conflicts();
@@ -1368,6 +1794,8 @@ module table_xbar_tb;
       "reset_port": test_reset_port();
       "mapping": test_mapping();
       "grid": test_grid();
+      "bank_roles": test_bank_roles();
+      "reset_flag": test_reset_flag();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
