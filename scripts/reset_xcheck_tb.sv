@@ -207,6 +207,9 @@ module reset_xcheck_tb;
     write(16'h0008, 32'h1);
     read_known(16'h000C, value);
 
+    // bank 1 holds action data, and BANK_ROLE is undefined until this write
+    write(16'h0028, 32'h2);
+    read_known(16'h0028, value);
     lookup_table = '0;
     lookup_table.enable = 1'b1;
     lookup_table.ways = 3'd1;
