@@ -1338,6 +1338,12 @@ module table_xbar_tb;
     action_words = shapes[shape][2];
   endfunction
 
+  function automatic bit [31:0] grid_word(mapping_t m, int word);
+    bit [31:0] value;
+    for (int n = 8 * word; n < 8 * word + 8; n++) value[4 * (n % 8) +: 4] = m.bank[n / 6][n % 6];
+    return value;
+  endfunction
+
   task automatic test_grid();
     mapping_t m;
     bit [119:0] key;
@@ -1368,7 +1374,7 @@ module table_xbar_tb;
         int cells [$];
         int hit_way;
         int holder;
-        bit [31:0] grid_word;
+        int written;
         grid_shape(shape, ways, key_words, action_words);
         m = table_shape(key_words, ways, action_words, 256, 8'h00, 7'h2A);
         for (int n = 0; n < 24; n++)
@@ -1386,25 +1392,35 @@ module table_xbar_tb;
         for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
         settle();
 
-        // one cell named twice or out of range, in the grid word that holds it, then one cell of the other role
-        for (int i = 0; i < 3; i++) begin
+        // each used cell in turn names the bank of the cell of its slot in the next way, or of the other cell of
+        // its kind in a single way, then one cell a bank out of range
+        // Only the grid word that holds the cell is written, and it is put back before another word is changed.
+        written = -1;
+        for (int k = 0; k <= cells.size(); k++) begin
           mapping_t faulty;
           int changed;
-          int other;
-          changed = cells[$urandom_range(cells.size() - 1)];
-          do other = cells[$urandom_range(cells.size() - 1)]; while (cells.size() > 1 && other == changed);
+          int partner;
           faulty = m;
-          faulty.bank[changed / 6][changed % 6] = i == 2 ? 4'($urandom_range(10, 15)) : m.bank[other / 6][other % 6];
-          for (int n = 8 * (changed / 8); n < 8 * (changed / 8) + 8; n++) grid_word[4 * (n % 8) +: 4] = faulty.bank[n / 6][n % 6];
-          tables.write(map_addr(1, 1 + changed / 8), grid_word);
+          if (k < cells.size()) begin
+            changed = cells[k];
+            partner = ways > 1 ? cells[(k + cells.size() / ways) % cells.size()] : cells[k ^ 1];
+            faulty.bank[changed / 6][changed % 6] = m.bank[partner / 6][partner % 6];
+          end else begin
+            changed = cells[$urandom_range(cells.size() - 1)];
+            faulty.bank[changed / 6][changed % 6] = 4'($urandom_range(10, 15));
+          end
+          if (written >= 0 && written != changed / 8) tables.write(map_addr(1, 1 + written), grid_word(m, written));
+          written = changed / 8;
+          tables.write(map_addr(1, 1 + written), grid_word(faulty, written));
           port_flush();
           for (int b = 0; b < 4; b++) tables.put(b, b / 2, 1, 100);
           wait_cycles(4);
-          for (int n = 8 * (changed / 8); n < 8 * (changed / 8) + 8; n++) grid_word[4 * (n % 8) +: 4] = m.bank[n / 6][n % 6];
-          tables.write(map_addr(1, 1 + changed / 8), grid_word);
-          port_flush();
-          settle();
         end
+        tables.write(map_addr(1, 1 + written), grid_word(m, written));
+        port_flush();
+        settle();
+
+        // one used bank of the other role
         for (int i = 0; i < 2; i++) begin
           int changed;
           changed = cells[$urandom_range(cells.size() - 1)];
