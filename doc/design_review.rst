@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, and F6 came from the first placements.
+The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, F6 came from the first placements, and S1 and S2 came from a second review of the specification by the same rules.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -72,13 +72,13 @@ Bench runs are named by their ``+test`` argument.
    * - F3
      - serious
      - A core reset of five cycles falls between two reg_clk edges, so the register domain never sees it. The reset flag stays clear and software keeps using a cleared mapping.
-     - A core reset must last at least three reg_clk cycles.
-     - ``reset_core`` uses resets of that length; the shorter case is a rule on the integrator
+     - First a rule that a core reset lasts three reg_clk cycles. Replaced after S2: the flag is a core register, set by the core's own reset.
+     - ``reset_flag``: a 3 ns core reset just after a reg_clk edge
    * - F4
      - minor
      - A reset flag kept in the core cannot be read while the core is in reset, because no transfer starts then.
-     - The reset flag is a register-domain register answered without crossing.
-     - ``reset_core``: the flag read while the core is in reset
+     - First a register-domain flag answered without crossing. Replaced after S2: a read started during the reset waits until the core leaves it and returns the flag set, which is what software needs to know.
+     - ``reset_core`` and ``reset_flag``: the flag read while the core is in reset
    * - F5
      - minor
      - The core acknowledge has no reset, so after power-up it is unknown until the cleared request has crossed.
@@ -89,3 +89,13 @@ Bench runs are named by their ``+test`` argument.
      - With the mapping tables in the middle band, every lookup's read of all 16 grids crossed the SRAM field, where only M6 runs over the SRAMs. The field's 1,400 to 1,900 horizontal tracks met a demand of 2,300 to 3,700 nets, and global routing overflowed.
      - The mapping tables move to the west band beside the hash units, and the bands are sized from the synthesized area of their units.
      - Global routing with no overflow, recorded in runs/
+   * - S1
+     - serious
+     - Table A keys in bank 1 with action data in bank 0, and table B keys in other rows of bank 0. On one bus, A is looked up three cycles running and then B twice. A's action reads hold bank 0 at B's edge and again after B's deferral, so both B lookups return ``res_error`` although no two lookups met in one cycle.
+     - Each bank holds either key words or action data for all its tables, as set in BANK_ROLE, and a table that breaks the rule is not legal. Lookups granted in different cycles then never need one bank.
+     - ``bank_roles``: the case above with B illegal, then B keyed in a shared key bank on one and on two buses, and each cell's role checked alone
+   * - S2
+     - serious
+     - A 3 ns core reset just after a reg_clk edge ends before the next reg_clk edge, so the register-domain flag never saw it. Every table was disabled and the flag read 0, so software would not reload the mapping. A register port reset could also change the flag.
+     - The flag is a core register, set at every core edge in reset and cleared only by a write. The core's reset synchronizer holds any reset for at least two core edges. A register port reset leaves it alone.
+     - ``reset_flag``: the short reset, a register port reset alone, and a write with bit 0 clear

@@ -77,7 +77,7 @@ When several ways hit, the lowest way wins. The result of a hit in way w at row 
 
 A miss has ``res_hit``, ``res_error``, ``res_entry`` and ``res_action`` all zero. A lookup of a disabled table is a miss and uses no bank. A lookup of an enabled table that is not legal uses no bank and returns ``res_error`` set with the other fields zero. A lookup that is not served (see below) returns the same. Every lookup gives exactly one result, with ``res_valid`` high for one cycle. While ``res_valid`` is low, the other result outputs of that bus hold the last result. After a core reset ``res_hit`` and ``res_error`` are zero, and ``res_entry`` and ``res_action`` are undefined until the first result.
 
-A lookup uses the mapping as it stands when the lookup enters E1, and keeps it to its result.
+A lookup uses the mapping, BANK_ROLE included, as it stands when the lookup enters E1, and keeps it to its result.
 
 Bank scheduling
 ---------------
@@ -127,7 +127,7 @@ Register domain
 
 The register-domain controller has three states and samples the port inputs at each ``reg_clk`` edge.
 
-- Idle: with ``reg_req`` high, an access to the reset flag register is done at this edge. ``reg_rdata`` is loaded with the flag as it was before the edge, a write of 1 in bit 0 clears the flag unless a reset sets it at the same edge, and ``reg_ack`` rises (state Ack). An access to any other address starts a core transfer when the synchronized core-reset level is low and the synchronized core acknowledge is low. The address, write flag and write data are loaded into hold registers and the request level to the core rises (state Core). Otherwise the controller waits in Idle.
+- Idle: with ``reg_req`` high, an access starts a core transfer when the synchronized core-reset level is low and the synchronized core acknowledge is low. The address, write flag and write data are loaded into hold registers and the request level to the core rises (state Core). Otherwise the controller waits in Idle.
 - Core: when the synchronized core acknowledge is high, ``reg_rdata`` is loaded from the core's read data, ``reg_ack`` rises and the request level falls (state Ack).
 - Ack: when ``reg_req`` is low, ``reg_ack`` falls (state Idle). ``reg_rdata`` holds its value.
 
@@ -145,7 +145,7 @@ Clocks, resets and modes
 Clock       Port        Period                                                Domain
 =========== =========== ===================================================== ========================================
 core        ``clk``     1.0 ns in func, 10 ns in shift                        all but the register-domain controller
-register    ``reg_clk`` 8.0 ns in func, 10 ns in shift                        register-domain controller, reset flag
+register    ``reg_clk`` 8.0 ns in func, 10 ns in shift                        register-domain controller
 =========== =========== ===================================================== ========================================
 
 The two clocks are asynchronous. Only single-bit levels cross, each through a two-flop synchronizer: the request level, the core acknowledge and the core-reset level. Address, write data and read data are held stable while they cross and are used only once the synchronized level has changed. Crossing paths are bounded by one core period (``set_max_delay -ignore_clock_latency``) with hold false.
@@ -155,7 +155,7 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``, asserted asynchronously and released through a two-flop reset synchronizer in its own domain. The logic behind a synchronizer uses synchronous reset, because ASAP7's scan flops have no asynchronous reset. If a reset input rises between edges k-1 and k of its clock, the synchronizer releases at edge k+1, and the logic behind it samples its first inputs at edge k+2.
 
-Both resets must be asserted together at power-up for at least four cycles of each clock. A core reset must last at least three ``reg_clk`` cycles, so that the register domain sees it.
+Both resets must be asserted together at power-up for at least four cycles of each clock. Later, either can be asserted alone for any length.
 
 A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. Keys are ignored while the core is in reset, and no result is valid during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The reset flag (RESET_FLAG) is a core register, set at every core edge while the core is in reset and cleared only by a register write with bit 0 set. A core reset of any length reaches it, because the core's reset synchronizer holds the reset for two core edges after the input rises. The flag tells software to reload the mapping.
 
