@@ -143,6 +143,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 check-own: check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
@@ -177,3 +178,74 @@ check-scan-shift: check-chains
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
+
+# kit-update ECO of the frozen layout, into a folder of its own, with its own sign-off and checks
+ECO_START ?= $(BUILD)/8_final.odb
+ECO_BUILD ?= build/$(BLOCK)_eco
+ECO_KIT := $(ECO_BUILD)/kit
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) ECO_START=$(ECO_START) KIT_DIR=$(ECO_KIT)
+ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
+KIT_VIEWS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
+.PHONY: eco signoff-eco check-eco check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift
+
+$(ECO_STAMPS)/%.sum: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/kit.sum: flow/kit_update.tcl flow/setup.tcl $(KIT_VIEWS)
+$(ECO_STAMPS)/eco.sum: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/layer_rc.tcl $(ECO_KIT)/rcx_patterns.rules \
+	flow/eco.tcl $(SETTINGS) $(SDC)
+
+$(ECO_KIT)/banned_cells.txt $(ECO_KIT)/layer_rc.tcl $(ECO_KIT)/rcx_patterns.rules &: $(ECO_STAMPS)/kit.sum
+	tclsh flow/kit_update.tcl $(PLATFORM_DIR) $(ECO_KIT)
+
+$(ECO_BUILD)/8_final.odb: $(ECO_STAMPS)/eco.sum
+	$(ECO_ENV) $(call route_step,flow/eco.tcl) > $(ECO_BUILD)/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/eco.log; exit 1)
+	@grep "^eco:\|^worst slack\|^tns" $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb flow/gds_merge.py
+	python3 flow/gds_merge.py $(PLATFORM_DIR) $(ECO_BUILD)/8_final.def $@
+$(ECO_BUILD)/layout.png: $(ECO_BUILD)/8_final.gds flow/picture.py
+	python3 flow/picture.py $(PLATFORM_DIR) $(ECO_BUILD)/8_final.def $(ECO_BUILD)/8_final.gds $@
+eco: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/layout.png
+
+signoff-eco: eco
+	status=0; \
+	signoff run signoff/$(BLOCK)_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory -k check-eco || status=1; \
+	exit $$status
+
+# the ECO's own targets, then the frozen block's own checks that still apply, run on the ECO's layout
+check-eco: check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift
+
+# $(call eco_check,SCRIPT,LOG)
+eco_check = $(ECO_ENV) CHECK_STAGE=8_final SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(call route_step,$(1)) 2>&1 | tee $(2) | grep "^check"; \
+	grep -q "^check: PASS" $(2)
+
+# the new extraction rules against the platform's, on the frozen layout, by the extractor that sign-off uses
+check-eco-rules: $(ECO_KIT)/rcx_patterns.rules
+	mkdir -p $(ECO_BUILD)/kit_check
+	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(ECO_KIT) DEF=$(ECO_START:.odb=.def) OUT_DIR=$(ECO_BUILD)/kit_check \
+	$(PIN) openroad -exit -threads $(THREADS) flow/kit_check.tcl > $(ECO_BUILD)/kit_check.log 2>&1; \
+	status=$$?; grep "^check" $(ECO_BUILD)/kit_check.log; test $$status -eq 0 && grep -q "^check: PASS" $(ECO_BUILD)/kit_check.log
+
+check-eco-cells: $(ECO_BUILD)/8_final.odb
+	$(call eco_check,scripts/check_eco.tcl,$(ECO_BUILD)/check_eco.log)
+
+check-eco-slvt: $(ECO_BUILD)/8_final.odb
+	$(call eco_check,scripts/check_slvt.tcl,$(ECO_BUILD)/check_slvt.log)
+
+check-eco-chains: $(ECO_BUILD)/8_final.odb
+	$(call eco_check,scripts/check_floorplan.tcl,$(ECO_BUILD)/check_chains.log)
+
+check-eco-clock-tree: $(ECO_BUILD)/8_final.odb
+	$(call eco_check,scripts/check_clock_tree.tcl,$(ECO_BUILD)/check_clock_tree.log)
+
+check-eco-scan-shift: check-eco-chains
+	tclsh scripts/scan_shift.tcl $(ECO_BUILD)/8_final.v $(ECO_BUILD)/check_chains.log $(ECO_BUILD)/scan_shift
+	$(call simulate,$(ECO_BUILD)/scan_shift/files.f,scan_shift_tb,1) > $(ECO_BUILD)/scan_shift/log.txt 2>&1; \
+	status=$$?; grep "^scan:\|rror" $(ECO_BUILD)/scan_shift/log.txt | tail -20; \
+	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(ECO_BUILD)/check_chains.log) passed, 0 failed" $(ECO_BUILD)/scan_shift/log.txt
