@@ -25,9 +25,11 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $::platform_dir/lib/NLDM/$::sram_master.lib
 }
 
-# cells kept out of repair: no scan twin, fractional drives, and the clock gates and scan flops that only
-# the netlist and the scan step place
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# cells kept out of repair: no scan twin, fractional drives, the clock gates and scan flops that only
+# the netlist and the scan step place, and the clock inverters
+# Repair at placement once rebuilt 233 hash cones around CKINVDCx20 inverters on nets of fanout two, which
+# took a bin of the west band to 59%.
+set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* CKINVDC*}
 
 proc stage_file {name extension} {
     return [file join $::build_dir $name.$extension]
