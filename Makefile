@@ -225,12 +225,12 @@ check-eco: check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check
 eco_check = $(ECO_ENV) CHECK_STAGE=8_final SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(call route_step,$(1)) 2>&1 | tee $(2) | grep "^check"; \
 	grep -q "^check: PASS" $(2)
 
-# the new extraction rules against the platform's, on the frozen layout, by the extractor that sign-off uses
+# the new extraction rules against the platform's, on the frozen layout
 check-eco-rules: $(ECO_KIT)/rcx_patterns.rules
 	mkdir -p $(ECO_BUILD)/kit_check
-	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(ECO_KIT) DEF=$(ECO_START:.odb=.def) OUT_DIR=$(ECO_BUILD)/kit_check \
-	$(PIN) openroad -exit -threads $(THREADS) flow/kit_check.tcl > $(ECO_BUILD)/kit_check.log 2>&1; \
-	status=$$?; grep "^check" $(ECO_BUILD)/kit_check.log; test $$status -eq 0 && grep -q "^check: PASS" $(ECO_BUILD)/kit_check.log
+	$(ECO_ENV) DEF=$(ECO_START:.odb=.def) OUT_DIR=$(ECO_BUILD)/kit_check $(call route_step,flow/kit_check.tcl) \
+	> $(ECO_BUILD)/kit_check.log 2>&1; status=$$?; grep "^check" $(ECO_BUILD)/kit_check.log; \
+	test $$status -eq 0 && grep -q "^check: PASS" $(ECO_BUILD)/kit_check.log
 
 check-eco-cells: $(ECO_BUILD)/8_final.odb
 	$(call eco_check,scripts/check_eco.tcl,$(ECO_BUILD)/check_eco.log)

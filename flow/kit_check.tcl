@@ -1,6 +1,7 @@
 # Extracts a routed DEF with the platform's rules and with the kit update's, and checks that nets on M1 to
-# M5 gain the update's 10 % of capacitance and nets on M6 and M7 do not. Run by OpenROAD, the extractor
-# that sign-off uses, with PLATFORM_DIR, KIT_DIR, DEF and OUT_DIR set.
+# M5 gain the update's 10 % of capacitance and nets on M6 and M7 do not. Run by the router with
+# PLATFORM_DIR, KIT_DIR, DEF and OUT_DIR set.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set platform $::env(PLATFORM_DIR)
 set kit_dir $::env(KIT_DIR)
 set def $::env(DEF)
