@@ -119,22 +119,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap -
 unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin $::hold_margin
 
-# Cells that the ECO left alone are locked, so that legalization moves only new and resized ones.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $frozen $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [dict get $frozen $name] master x y orient
-    if {[[$inst getMaster] getName] eq $master && [list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement
-
-# A master of identical pins in the same place keeps its wires, so the LVT swaps need none. Every other
+# Cells that a round left alone are locked, so that legalization moves only new and resized ones. A
+# master of identical pins in the same place keeps its wires, so the LVT swaps need none. Every other
 # changed cell has its nets routed again.
 proc pin_shapes {master} {
     set shapes {}
@@ -150,28 +136,45 @@ proc pin_shapes {master} {
     return [lsort $shapes]
 }
 
-set nets [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $frozen $name]} {
-        lassign [dict get $frozen $name] old_master x y orient
-        if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient] &&
-            ($old_master eq $master || [pin_shapes [master $old_master]] eq [pin_shapes [$inst getMaster]])} continue
+proc settle {before} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement
+
+    set nets [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] old_master x y orient
+            if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient] &&
+                ($old_master eq $master || [pin_shapes [master $old_master]] eq [pin_shapes [$inst getMaster]])} continue
+        }
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
     }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: $changed cells placed anew or resized, [dict size $nets] nets to route again"
+    global_route -end_incremental
 }
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: $changed cells placed anew or resized, [dict size $nets] nets to route again"
-global_route -end_incremental
+settle $frozen
 
 estimate_parasitics -global_routing
 puts "eco: after repair"
@@ -180,6 +183,24 @@ report_worst_slack -min
 report_tns
 report_stages [stage_file eco_stages txt]
 
+detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
+
+# second round on the routed wires, extracted with the new rules
+# Global-route estimates missed three long nets of the key crossbar that extraction put at up to 395 ps of
+# slew against the 320 ps limit.
+proc extract_with_rules {name} {
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef [stage_file $name spef]
+    read_spef [stage_file $name spef]
+}
+extract_with_rules eco_routed
+set routed [snapshot]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal
+repair_timing -hold -hold_margin 0
+settle $routed
 detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
 
 # fill and decap without the banned ones
@@ -200,9 +221,7 @@ save_stage 8_final
 write_verilog [stage_file 8_final v]
 
 # timing on the new extraction rules
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef [stage_file 8_final spef]
-read_spef [stage_file 8_final spef]
+extract_with_rules 8_final
 puts "eco: extracted"
 report_worst_slack -max
 report_worst_slack -min
