@@ -8,3 +8,6 @@ flow2-run5,bf43511+,8_final,22.06,0.00,12.05,0,0,26984.1,7329.9,48151,2775,193.2
 flow2-run6,bf43511,8_final,20.88,0.00,13.25,0,0,26984.1,7292.1,47477,2206,162.4
 flow2-run7,bbd9674,7_route,20.16,0.00,12.48,0,0,26984.1,7313.0,48093,2810,193.8
 flow3-final,8283093,8_final,20.16,0.00,12.48,0,0,26984.1,7313.0,48093,2810,193.8
+eco-run1,e41ec6e+,8_final,0.43,0.00,11.75,0,0,26984.1,7351.8,48421,2962,201.1
+eco-run2,e41ec6e+,8_final,19.78,0.00,11.75,0,0,26984.1,7377.6,48618,2994,202.5
+eco-run3,fe7ecfe,8_final,19.78,0.00,11.75,0,0,26984.1,7379.4,48650,3023,204.1
