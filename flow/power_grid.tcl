@@ -11,13 +11,16 @@ set_voltage_domain -power VDD -ground VSS
 # SRAM width puts a whole VDD and VSS strap across every SRAM. Only a whole strap takes the via stacks of an
 # SRAM's supply stripes, and one over a keep-out edge loses those of the rails too. The offset is therefore
 # the one, on the site grid, that lays the most whole straps over the SRAMs, with one of each net over every
-# SRAM, and the fewest over the edges of their keep-outs.
+# SRAM, and the fewest over the edges of their keep-outs. A block setting may fix the offset instead, which
+# must still put a whole strap of each net over every SRAM.
 set block [ord::get_db_block]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set clearance 0.048
 set best ""
-for {set step 0} {$step * $::site_width < $::m9_pitch} {incr step} {
-    set offset [expr {$step * $::site_width}]
+set offsets {}
+for {set step 0} {$step * $::site_width < $::m9_pitch} {incr step} { lappend offsets [expr {$step * $::site_width}] }
+if {[info exists ::m9_offset]} { set offsets [list $::m9_offset] }
+foreach offset $offsets {
     set fewest 99
     set whole 0
     set partial 0
