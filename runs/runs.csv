@@ -11,3 +11,13 @@ flow3-final,8283093,8_final,20.16,0.00,12.48,0,0,26984.1,7313.0,48093,2810,193.8
 eco-run1,e41ec6e+,8_final,0.43,0.00,11.75,0,0,26984.1,7351.8,48421,2962,201.1
 eco-run2,e41ec6e+,8_final,19.78,0.00,11.75,0,0,26984.1,7377.6,48618,2994,202.5
 eco-run3,fe7ecfe,8_final,19.78,0.00,11.75,0,0,26984.1,7379.4,48650,3023,204.1
+flow4,59f0453,8_final,23.82,0.00,9.58,0,0,27127.4,,,,
+flow4b,59f0453+,6_cts,,,,,,27127.4,7244.7,46282,517,37.1
+flow4d,59f0453+,6_cts,,,,,,27127.4,7206.2,45805,443,31.6
+flow4e,59f0453+,6_cts,,,,,,27127.4,7186.4,45736,435,32.8
+flow4-expC,59f0453+,7_route,-97.75,-632.27,8.93,0,113,27127.4,7436.9,49042,2356,148.6
+flow4-expP2,59f0453+,7_route,20.44,0.00,8.37,0,0,27127.4,7426.9,49179,3829,253.0
+flow4-final,6b9bd29,8_final,32.79,0.00,12.98,0,0,27127.4,7361.7,47961,2786,197.5
+flow5a,6b9bd29+,8_final,20.82,0.00,8.36,0,0,27127.4,7393.8,48552,3358,226.4
+flow5b,6b9bd29+,8_final,24.87,0.00,7.32,0,0,27127.4,7381.4,48471,3274,225.2
+flow5-final,ccdd52f,8_final,20.82,0.00,8.36,0,0,27127.4,7393.8,48552,3358,226.4
