@@ -185,23 +185,44 @@ report_stages [stage_file eco_stages txt]
 
 detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
 
-# second round on the routed wires, extracted with the new rules
+# further rounds on the routed wires, extracted with the new rules, until they hold every limit there
 # Global-route estimates missed three long nets of the key crossbar that extraction put at up to 395 ps of
-# slew against the 320 ps limit.
+# slew against the 320 ps limit, and a net routed again in such a round can break a limit anew. Slew is
+# repaired to 10 % under its limit, since one repaired without a margin met sign-off's by 0.07 ps.
 proc extract_with_rules {name} {
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef [stage_file $name spef]
     read_spef [stage_file $name spef]
 }
-extract_with_rules eco_routed
-set routed [snapshot]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal
-repair_timing -hold -hold_margin 0
-settle $routed
-detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
+
+proc violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set count [regexp -all {VIOLATED} $text]
+    if {[sta::worst_slack_cmd max] < 0} { incr count }
+    if {[sta::worst_slack_cmd min] < 0} { incr count }
+    return $count
+}
+
+set round 1
+while 1 {
+    extract_with_rules 8_final
+    set open [violations]
+    puts "eco: round $round on extracted wires, $open limits broken"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    if {!$open} break
+    if {$round == 4} { error "eco: $open limits still broken after [expr {$round - 1}] rounds on extracted wires" }
+    set routed [snapshot]
+    global_route -start_incremental
+    repair_design -slew_margin 10
+    repair_timing -setup -setup_margin 0 -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal
+    repair_timing -hold -hold_margin 0
+    settle $routed
+    detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
+    incr round
+}
 
 # fill and decap without the banned ones
 set fillers {}
@@ -219,10 +240,3 @@ check_placement
 
 save_stage 8_final
 write_verilog [stage_file 8_final v]
-
-# timing on the new extraction rules
-extract_with_rules 8_final
-puts "eco: extracted"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
