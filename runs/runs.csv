@@ -21,3 +21,4 @@ flow4-final,6b9bd29,8_final,32.79,0.00,12.98,0,0,27127.4,7361.7,47961,2786,197.5
 flow5a,6b9bd29+,8_final,20.82,0.00,8.36,0,0,27127.4,7393.8,48552,3358,226.4
 flow5b,6b9bd29+,8_final,24.87,0.00,7.32,0,0,27127.4,7381.4,48471,3274,225.2
 flow5-final,ccdd52f,8_final,20.82,0.00,8.36,0,0,27127.4,7393.8,48552,3358,226.4
+eco-run4,75fdfb7,8_final,19.78,0.00,11.75,0,0,26984.1,7379.7,48657,3027,204.2
