@@ -17,7 +17,7 @@ SETTINGS := flow/setup.tcl $(wildcard flow/$(BLOCK)/*.tcl)
 STAMPS := $(BUILD)/stamps
 ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff \
+.PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff handoff-eco \
 	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
 	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
 all: gds
@@ -74,27 +74,36 @@ picture: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(BUILD)/8_final.gds flow/picture.py
 	python3 flow/picture.py $(PLATFORM_DIR) $(BUILD)/8_final.def $(BUILD)/8_final.gds $@
 
-# hand-off views of the routed block
-# The SPEF of each corner is the sign-off run's extraction, so make signoff must have run on the same layout.
-HANDOFF := $(BUILD)/handoff
+# hand-off views of a routed block, the frozen one or the ECO's
+# The SPEF of each corner is the sign-off run's extraction, so that block's sign-off must have run on the same layout.
 CORNERS := SS TT FF
-handoff_step = $(ROUTER_ENV) HANDOFF_DIR=$(HANDOFF) $(1) $(call route_step,flow/handoff.tcl) > $(HANDOFF)/$(2).log 2>&1 || \
-	{ tail -20 $(HANDOFF)/$(2).log; exit 1; }
 HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).func.sdc $(BLOCK).shift.sdc \
 	$(foreach corner,$(CORNERS),$(BLOCK).$(corner).lib $(BLOCK).$(corner).spef)
 
+# $(call handoff_step,BUILD_DIR,SETTINGS,LOG)
+handoff_step = BLOCK=$(BLOCK) BUILD_DIR=$(1) THREADS=$(THREADS) HANDOFF_DIR=$(1)/handoff $(2) $(call route_step,flow/handoff.tcl) \
+	> $(1)/handoff/$(3).log 2>&1 || { tail -20 $(1)/handoff/$(3).log; exit 1; }
+
+# $(call handoff_views,BUILD_DIR,SIGNOFF_OUT)
+define handoff_views
+@for corner in $(CORNERS); do test -s $(2)/parasitics/$$corner.spef || \
+	{ echo "handoff: $(2)/parasitics/$$corner.spef is missing, run its sign-off first"; exit 1; }; done
+rm -rf $(1)/handoff && mkdir -p $(1)/handoff
+cp $(1)/8_final.gds $(1)/handoff/$(BLOCK).gds
+cp $(1)/8_final.v $(1)/handoff/$(BLOCK).v
+for corner in $(CORNERS); do cp $(2)/parasitics/$$corner.spef $(1)/handoff/$(BLOCK).$$corner.spef; done
+$(call handoff_step,$(1),VIEW=lef,lef)
+for mode in func shift; do $(call handoff_step,$(1),VIEW=sdc MODE=$$mode,sdc_$$mode); done
+for corner in $(CORNERS); do $(call handoff_step,$(1),VIEW=liberty CORNER=$$corner,liberty_$$corner); done
+@cd $(1)/handoff && for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(1)/handoff"
+endef
+
 handoff: gds
-	@for corner in $(CORNERS); do test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || \
-		{ echo "handoff: $(SIGNOFF_OUT)/parasitics/$$corner.spef is missing, run make signoff first"; exit 1; }; done
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/8_final.gds $(HANDOFF)/$(BLOCK).gds
-	cp $(BUILD)/8_final.v $(HANDOFF)/$(BLOCK).v
-	for corner in $(CORNERS); do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/$(BLOCK).$$corner.spef; done
-	$(call handoff_step,VIEW=lef,lef)
-	for mode in func shift; do $(call handoff_step,VIEW=sdc MODE=$$mode,sdc_$$mode); done
-	for corner in $(CORNERS); do $(call handoff_step,VIEW=liberty CORNER=$$corner,liberty_$$corner); done
-	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	$(call handoff_views,$(BUILD),$(SIGNOFF_OUT))
+
+handoff-eco: eco
+	$(call handoff_views,$(ECO_BUILD),$(ECO_SIGNOFF_OUT))
 
 # checks after global placement
 check-ci: $(BUILD)/4_global_place.odb

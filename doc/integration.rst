@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make handoff`` writes the views of the routed block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. The views are not committed.
+``make handoff`` writes the views of the frozen block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. ``make handoff-eco`` writes those of the ECO database under ``build/table_xbar_eco/handoff`` after its sign-off, with the parasitics of the late kit release's extraction rules. The chip takes the ECO's views once it builds with that release. The ECO keeps the outline, the pins and the SRAM places, so the LEF differs from the frozen one only in its obstructions. The views are not committed.
 
 ============== ===================================================================================
 View           Content
