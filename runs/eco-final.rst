@@ -53,7 +53,13 @@ Sign-off
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS table_xbar_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The run took 52 minutes beside the frozen block's own sign-off.
+The run took 52 minutes beside the frozen block's own sign-off. With ``runs/signoff.csv`` committed, both
+configurations were run again, side by side, on the same layouts::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ==========================  =================  =================
 Figure                      flow5-final        eco-final

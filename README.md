@@ -24,7 +24,7 @@ Figures of the frozen block come from run flow5-final, the layout of commit ccdd
 | Kit update: banned cells | none | 989: 831 drive-1 SLVT logic cells, 150 drive-1 SLVT decaps and 8 three-group AOI and OAI cells | 0 | met |
 | Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 3.60 % of logic cells (1,718 of 47,713), no macro or pin moved | met |
 
-The frozen block is **signed off**: the whole run gave `SIGNOFF PASS table_xbar: 28 passed` (frozen, antenna, rebuilt, levels, faults and record not applicable, the last because that run wrote the record), and the project's own checks of utilization, density, scan chains, scan shift simulation, SLVT share and clock insertion and skew passed on the same layout. The ECO database is **signed off** too: its whole run gave `SIGNOFF PASS table_xbar_eco: 29 passed` (antenna, rebuilt, levels, faults and record not applicable), with the frozen table of ports, pins, pin order, outline and clock tree passing against the frozen layout, and its own checks (no banned instance, changed cells, no macro or pin moved, the new extraction rules at exactly 1.10 on M1 to M5 nets, SLVT share, scan chains and shift, clock tree) passed. Synthesis gives 40,402 cells and 5,856 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,552 cells with 7,394 um2 of cell area (3,358 of them hold cells, 226 um2) in a die of 28,716 um2. Power in the workload is 69.1 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
+The frozen block is **signed off**: the whole run with `--record` gave `SIGNOFF PASS table_xbar: 28 passed`, and a second whole run on the same layout with the committed record gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks of utilization, density, scan chains, scan shift simulation, SLVT share and clock insertion and skew passed on the same layout. The ECO database is **signed off** too: its whole run with `--record` gave `SIGNOFF PASS table_xbar_eco: 29 passed`, and the second run gave `SIGNOFF PASS table_xbar_eco: 30 passed` (antenna, rebuilt, levels and faults not applicable), with the frozen table of ports, pins, pin order, outline and clock tree passing against the frozen layout, and its own checks (no banned instance, changed cells, no macro or pin moved, the new extraction rules at exactly 1.10 on M1 to M5 nets, SLVT share, scan chains and shift, clock tree) passed. Synthesis gives 40,402 cells and 5,856 um2 of standard cells at `NUM_BANKS` = 10. The routed block has 48,552 cells with 7,394 um2 of cell area (3,358 of them hold cells, 226 um2) in a die of 28,716 um2. Power in the workload is 69.1 mW. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only, and the IR drop rests on an assumed bump map (see the integration notes).
 
 ## Tools
 
