@@ -75,3 +75,8 @@ The offset is now a setting of the block (``flow/table_xbar/floorplan.tcl``), 0.
 stage still checks that it puts a whole strap of each net over every SRAM. The drop depends this much on
 one strap because the bump map is assumed (see the integration notes). A chip bump map that differs from it
 needs the pins and the offset chosen again.
+
+flow5-final, the rebuild with the fixed offset at commit ccdd52f, gave the same layout as flow5a. Its whole
+sign-off run with ``--record`` gave ``SIGNOFF PASS table_xbar: 28 passed``, and the run after the record was
+committed gave ``SIGNOFF PASS table_xbar: 29 passed``: setup +45.0 ps (func, SS), hold +6.3 ps (FF), drop
+1.06 % on VDD and 1.12 % on VSS. The own checks passed, with the densest bin at 54.8 %.
