@@ -90,3 +90,8 @@ figure = "outline_aspect"
 value = "die_width_um / die_height_um"
 min = 2.38
 max = 2.42
+
+# outline at 48 % starting utilization, from the synthesized area at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 28716
