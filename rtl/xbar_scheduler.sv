@@ -49,14 +49,14 @@ module xbar_scheduler #(
   logic [CLAIM_DEPTH-2:0] op_claim_valid_q;
   logic [CLAIM_DEPTH-2:0][BANK_BITS-1:0] op_claim_bank_q;
 
-  // banks taken at s by earlier claims (step 1)
+  // banks already claimed for this edge
   logic [NUM_BANKS-1:0] busy_now;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : gen_busy
     assign busy_now[i] = claim_q[2][i].valid | (op_claim_valid_q[2] & (op_claim_bank_q[2] == BANK_BITS'(i)));
   end
 
-  // aged head claims its bank at s+3 (step 2)
+  // aged queue head claims its bank three edges ahead
   logic [NUM_BANKS-1:0] head_bank;
   logic [NUM_BANKS-1:0] busy_later;
 
@@ -67,7 +67,7 @@ module xbar_scheduler #(
   assign busy_later = head_bank & {NUM_BANKS{head_aged}};
   assign claim = head_aged;
 
-  // slipped buses, then the others, each whole or not at all (steps 3 and 4)
+  // slipped buses first, then the rest, each granted whole or not at all
   logic [NUM_BUSES-1:0] legal;
   logic [NUM_BUSES-1:0] request;
   logic [NUM_BUSES-1:0] free;
@@ -99,7 +99,7 @@ module xbar_scheduler #(
     end
   end
 
-  // queue head for s (step 5)
+  // queue head takes a bank left free at this edge
   logic [NUM_BANKS-1:0] busy_key;
   logic head_issue;
 
