@@ -84,9 +84,16 @@ package table_xbar_tb_pkg;
     bit [63:0] entry_data;
 
     function new();
+      clear();
+    endfunction
+
+    function void clear();
       foreach (map[t]) map[t] = '0;
+      foreach (keys[t]) keys[t].delete();
       foreach (row_taken[b]) row_taken[b] = '0;
       roles = '0;
+      foreach (script[b]) script[b].delete();
+      requests.delete();
       issued = 0;
       entry_valid = '0;
       entry_addr = '0;
@@ -1794,11 +1801,48 @@ module table_xbar_tb;
     tables.check_counters();
   endtask
 
-  initial begin
-    // first hash row Q(0, 0)
-    if (HASH_ROWS[119:0] != 120'h17462664e1b3ac8b9a74abe124b63a) fail("hash rows differ from the specification");
-    #(0.01);
-    power_up();
+  // bench, scoreboard and the model's knowledge as at time zero
+  task automatic start_over();
+    check_core = 1'b0;
+    check_port = 1'b0;
+    clk_count = 0;
+    reg_count = 0;
+    result_count = 0;
+    error_results = 0;
+    hit_results = 0;
+    window_start = -1;
+    window_end = -1;
+    window_results = 0;
+    track_latency = 1'b0;
+    foreach (key_cycles[b]) key_cycles[b].delete();
+    max_latency = 0;
+    late_results = 0;
+    bus_errors = '{0, 0, 0, 0};
+    record_results = 1'b0;
+    recorded.delete();
+    stream_percent = '{0, 0, 0, 0};
+    hit_percent = '{75, 75, 75, 75};
+    stream_table = '{0, 0, 0, 0};
+    stream_tables = '{0, 0, 0, 0};
+    tables.clear();
+    port_done = 0;
+    port_free_at = -1.0;
+    port_abort = 1'b0;
+    port_rdata = '0;
+    entry_bound_ns = 0.0;
+    saw_queue_full = 1'b0;
+
+    // SRAM rows and registers without a reset keep what the last test wrote, in the block and in the model alike.
+    // The model takes them as unknown again, so a test can rely on nothing that an earlier one left.
+    foreach (model.memory_known[b, r]) model.memory_known[b][r] = 1'b0;
+    foreach (model.map_known[t]) model.map_known[t] = '0;
+    model.entry_known = '0;
+    model.bank_role_known = 1'b0;
+    model.core_rdata_known = 1'b0;
+    model.role_unknown_lookups = 0;
+  endtask
+
+  task automatic run_test();
     watchdog_cycles = test_name == "random" || test_name == "registers" || test_name == "mapping" || test_name == "grid" ||
                       test_name == "reset_flag" || test_name == "conflicts" ? 40000 : 15000;
     case (test_name)
@@ -1813,13 +1857,36 @@ module table_xbar_tb;
       "bank_roles": test_bank_roles();
       "reset_flag": test_reset_flag();
       "random": test_random();
-      default: fail({"unknown test ", test_name});
+      default: fail("unknown test");
     endcase
     port_flush();
     drain();
     if (!queue_quiet()) fail("entry queue not empty at the end");
-    $display("%0d results, %0d hits, %0d with res_error, %0d late, %0d clk cycles", result_count, hit_results, error_results,
-             late_results, clk_count);
+    $display("%s: %0d results, %0d hits, %0d with res_error, %0d late, %0d clk cycles", test_name, result_count,
+             hit_results, error_results, late_results, clk_count);
+  endtask
+
+  // +test takes a list of tests separated by commas, each run from power-up
+  initial begin
+    string list;
+    string names [$];
+    int first;
+    // first hash row Q(0, 0)
+    if (HASH_ROWS[119:0] != 120'h17462664e1b3ac8b9a74abe124b63a) fail("hash rows differ from the specification");
+    #(0.01);
+    list = test_name;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      start_over();
+      power_up();
+      run_test();
+    end
     $display("BENCH PASS");
     $finish;
   end
