@@ -37,11 +37,11 @@
       "+test=conflicts +reg_period_ns=2.0",
       "+test=entry +reg_period_ns=1.3",
       "+test=registers +reg_period_ns=5.3 +reg_phase_ns=1.1",
-      "+test=reset_core +reg_period_ns=2.0",
-      "+test=reset_port +reg_period_ns=2.0",
-      "+test=mapping +reg_period_ns=1.3",
+      "+test=registers +reg_period_ns=8.0",
+      "+test=reset_core,reset_port +reg_period_ns=2.0",
+      "+test=mapping,grid +reg_period_ns=1.3",
       "+test=random +seed=1 +reg_period_ns=2.0",
-      "+test=grid +reg_period_ns=1.3",
+      "+test=random +seed=2 +reg_period_ns=3.1",
       "+test=random +seed=4",
       "+test=bank_roles +reg_period_ns=2.0",
       "+test=reset_flag"

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, F6 came from the first placements, and S1 and S2 came from a second review of the specification by the same rules.
 
-Bench runs are named by their ``+test`` argument.
+Bench tests are named as in the ``+test`` argument, which lists the tests of one run.
 
 .. list-table::
    :header-rows: 1
