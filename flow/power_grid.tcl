@@ -11,15 +11,13 @@ set_voltage_domain -power VDD -ground VSS
 # SRAM width puts a whole VDD and VSS strap across every SRAM. Only a whole strap takes the via stacks of an
 # SRAM's supply stripes, and one over a keep-out edge loses those of the rails too. The offset is therefore
 # the one, on the site grid, that lays the most whole straps over the SRAMs, with one of each net over every
-# SRAM, and the fewest over the edges of their keep-outs. A block setting may fix the offset instead, which
-# must still put a whole strap of each net over every SRAM.
+# SRAM, and the fewest over the edges of their keep-outs.
 set block [ord::get_db_block]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set clearance 0.048
 set best ""
 set offsets {}
 for {set step 0} {$step * $::site_width < $::m9_pitch} {incr step} { lappend offsets [expr {$step * $::site_width}] }
-if {[info exists ::m9_offset]} { set offsets [list $::m9_offset] }
 foreach offset $offsets {
     set fewest 99
     set whole 0
@@ -74,13 +72,13 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.08 -min_width_layers {M5
 
 pdngen -dont_add_pins -failed_via_report [stage_file 2_power_grid_vias rpt]
 
-# M8 straps between the M9 straps
-# M8 runs along the rails, which therefore cannot reach it. As a layer of the grid, the generator took the
-# whole field between two M8 straps for a channel that it could not repair (PDN-0179); as a grid of its own,
-# its M8 to M9 vias fell on the rails' via stacks (cut short and spacing on V8). The straps are therefore
-# drawn here. Each lies centred on a rail of its net, so it joins M9 through that rail's via stacks, and is
-# narrow enough to pass the other net's stacks on the rails beside it. VDD rails lie on odd row edges. The
-# straps stop short of the SRAMs' keep-outs, where the SRAMs' own stacks stand.
+# M8 straps on the rails
+# M9 runs north-south only, so M8 carries the current sideways, from a bank that no bump pad covers to the
+# M9 straps under the pads nearby. Each rail has an M8 strap of its own net, joined to M9 through the rail's
+# via stacks, so that the nets alternate at the row pitch. As a layer of the generator's grid, M8 took the
+# whole field between two straps for a channel that it could not repair (PDN-0179), so the straps are drawn
+# here. They stop short of the SRAMs' keep-outs, where the SRAMs' own stacks stand. VDD rails lie on odd row
+# edges.
 set core [$block getCoreArea]
 set m8 [[ord::get_db_tech] findLayer M8]
 set half_width [ord::microns_to_dbu [expr {$::m8_width / 2}]]
@@ -162,7 +160,7 @@ foreach span $spans {
         }
     }
 }
-puts "power grid: $straps M8 straps between the rails' stacks, $sram_straps over the SRAMs"
+puts "power grid: $straps M8 straps on the rails, $sram_straps over the SRAMs"
 
 # M9 pins under the bumps
 # The block is fed over M9 pins where the chip's supply bumps land: two rows at a quarter and three quarters

@@ -44,13 +44,11 @@ set ::east_ports {res_* scan_out*}
 set ::m9_width 1.8
 set ::m9_pitch 5.8
 
-# The SRAMs' current reaches the bumps only over the whole M9 straps above them. At the offset that the
-# search found first for this outline (0.324 um), bank 0's VSS straps missed the pad of their own bump row
-# and the drop there reached 3.2% (flow4-final). At 0.054 um one of them lies under that pad, and the worst
-# drop is 1.1%.
-set ::m9_offset 0.054
-set ::m8_width 0.36
-set ::m8_pitch 5.94
+# An M8 strap lies on every rail, 0.22 um wide, so that M8 carries a bank's current sideways to the M9
+# straps under whichever bumps are near. With one strap every 5.94 um, a bank that no pad of its row covered
+# dropped over 3% (the bump shift study in the run records).
+set ::m8_width 0.22
+set ::m8_pitch 0.54
 set ::sram_m8_width 0.34
 set ::sram_m8_stripes 1
 
