@@ -19,7 +19,7 @@ ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff handoff-eco \
 	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
-	signoff check-own check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
+	signoff check-own check-bumps check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
 all: gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so stages are redone
@@ -187,6 +187,23 @@ check-scan-shift: check-chains
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
+
+# drop with the chip's bump map moved along and across the rows over the finished layout, one power and drop
+# run of sign-off for each case, against the specification's limit
+BUMP_SHIFTS ?= 0,0 6.25,0 12.5,0 18.75,0 25,0 31.25,0 37.5,0 43.75,0 0,13.67 12.5,13.67 25,13.67 37.5,13.67 \
+	14.14,0 39.14,0
+BUMP_JOBS ?= 4
+BUMP_OUT ?= $(BUILD)/bump_shift
+BUMP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(BLOCK).limits.toml)
+check-bumps:
+	test -f $(BUILD)/8_final.def
+	rm -rf $(BUMP_OUT)
+	python3 scripts/bump_shift.py $(BUILD)/8_final.def $(BUMP_OUT) $(addprefix --case ,$(BUMP_SHIFTS))
+	ls $(BUMP_OUT)/*.toml | xargs -P $(BUMP_JOBS) -I{} sh -c 'name=$$(basename {} .toml); \
+		signoff run {} -D build=$(BUILD) --only power,ir -j 1 --out $(BUMP_OUT)/runs/$$name > $(BUMP_OUT)/$$name.log 2>&1; \
+		tail -1 $(BUMP_OUT)/$$name.log'
+	python3 scripts/bump_shift.py $(BUILD)/8_final.def $(BUMP_OUT) $(addprefix --case ,$(BUMP_SHIFTS)) \
+		--collect $(BUMP_LIMIT) | tee $(BUMP_OUT)/table.txt
 
 # kit-update ECO of the frozen layout, into a folder of its own, with its own sign-off and checks
 ECO_START ?= $(BUILD)/8_final.odb
