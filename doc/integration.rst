@@ -34,7 +34,20 @@ VDD and VSS are fed over the block's M9 pins, which lie on its M9 straps under a
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz. They are asynchronous, and every crossing inside the block goes through a two-flop synchronizer. Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz. They are asynchronous. Inside the block, only single control levels pass through two-flop synchronizers, and the register port's address and data cross as buses that are held stable while a synchronized level says they may be read:
+
+====================================== =============== ==============================================================================
+Signal                                 Direction       How it crosses
+====================================== =============== ==============================================================================
+request level                          port to core    two-flop synchronizer in the core domain
+address, write flag, write data        port to core    held stable from before the request rises until the acknowledge returns, and read only behind the synchronized request
+acknowledge level                      core to port    two-flop synchronizer in the register domain
+read data                              core to port    held stable while the acknowledge is high, and loaded only behind the synchronized acknowledge
+core reset released                    core to port    two-flop synchronizer in the register domain, so that no transfer starts while the core is in reset
+``rst_n``, ``reg_rst_n``               into each domain asserted asynchronously, released through a reset synchronizer of the domain
+====================================== =============== ==============================================================================
+
+Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
 
 Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. Later, either can be asserted alone for any length. A core reset disables every table and sets ``RESET_FLAG``. Software clears the flag, reloads the mapping and BANK_ROLE, and reads the flag again, repeating the reload while it is set.
 
