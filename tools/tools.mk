@@ -34,3 +34,8 @@ THREADS=$(THREADS) tclsh tools/equivalence.tcl $(1) $(2) $(3) scan_out $(EQUIV_L
 cp -r $(4) $(1)/stages
 cd $(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
 endef
+
+# mutant proof: a mutated copy of the RTL is synthesized and checked against the RTL itself
+# $(call mutant_proof,MUTANT_DIR,EXPECT,TOP,CLOCKS,SDC,FILES), EXPECT equal or different
+mutant_proof = $(PIN) env EQUIV_LIBS="$(EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib" \
+	bash tools/mutant_proof.sh $(1) $(2) $(3) "$(4)" $(5) $(6)
