@@ -75,7 +75,8 @@ case "$expect:$status:$verdict" in
     equal:0:EQUIVALENT)
         echo "$label: PASS, equivalent to the RTL, $seconds s" ;;
     different:1:NOT-EQUIVALENT)
-        echo "$label: PASS, not equivalent as expected ($why), $seconds s" ;;
+        echo "$why"
+        echo "$label: PASS, not equivalent as expected, $seconds s" ;;
     *)
         echo "$label: FAIL, expected $expect, exit $status, verdict ${verdict:-none}, $seconds s"
         exit 1 ;;
