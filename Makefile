@@ -188,6 +188,25 @@ check-scan-shift: check-chains
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(STAMPS)
 
+# proofs of mutants against the RTL, outside CI
+# The survivor of the mutant check must be proved equal on the whole block and on the scheduler alone.
+# Sticking the same bit in the first pass drops every late grant of bus 0, so that copy of the scheduler must be
+# shown to differ, or the proof is not seen to catch a real change.
+MUTANT_BUILD ?= build/mutant_proof
+SCHEDULER_RTL := $(filter %/xbar_pkg.sv %/xbar_clock_gate.sv %/xbar_scheduler.sv,$(RTL))
+.PHONY: mutant-proof mutant-survivor mutant-first-pass
+
+mutant-proof: mutant-survivor mutant-first-pass
+
+mutant-survivor:
+	tclsh scripts/mutant_copy.tcl $(MUTANT_BUILD)/survivor/rtl 1 0 $(RTL)
+	$(call mutant_proof,$(MUTANT_BUILD)/survivor,equal,$(TOP),clk reg_clk,$(FUNC_SDC),$(RTL))
+	$(call mutant_proof,$(MUTANT_BUILD)/survivor,equal,xbar_scheduler,clk,$(FUNC_SDC),$(SCHEDULER_RTL))
+
+mutant-first-pass:
+	tclsh scripts/mutant_copy.tcl $(MUTANT_BUILD)/first_pass/rtl 0 0 $(SCHEDULER_RTL)
+	$(call mutant_proof,$(MUTANT_BUILD)/first_pass,different,xbar_scheduler,clk,$(FUNC_SDC),$(SCHEDULER_RTL))
+
 # kit-update ECO of the frozen layout, into a folder of its own, with its own sign-off and checks
 ECO_START ?= $(BUILD)/8_final.odb
 ECO_BUILD ?= build/$(BLOCK)_eco
