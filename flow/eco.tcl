@@ -188,7 +188,9 @@ detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
 # further rounds on the routed wires, extracted with the new rules, until they hold every limit there
 # Global-route estimates missed three long nets of the key crossbar that extraction put at up to 395 ps of
 # slew against the 320 ps limit, and a net routed again in such a round can break a limit anew. Slew is
-# repaired to 10 % under its limit, since one repaired without a margin met sign-off's by 0.07 ps.
+# repaired to 10 % under its limit, since one repaired without a margin met sign-off's by 0.07 ps. Repair
+# here may also swap a cell to a faster threshold, because the entry queue's count path, 26 cells deep,
+# stayed 9 ps short with sizing and buffers alone.
 proc extract_with_rules {name} {
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef [stage_file $name spef]
@@ -212,12 +214,15 @@ while 1 {
     report_worst_slack -min
     report_tns
     if {!$open} break
-    if {$round == 4} { error "eco: $open limits still broken after [expr {$round - 1}] rounds on extracted wires" }
+    if {$round == 4} {
+        report_checks -path_delay max -fields {slew cap fanout} -digits 1
+        report_check_types -max_slew -max_capacitance -violators
+        error "eco: $open limits still broken after [expr {$round - 1}] rounds on extracted wires"
+    }
     set routed [snapshot]
     global_route -start_incremental
     repair_design -slew_margin 10
-    repair_timing -setup -setup_margin 0 -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin 0
     settle $routed
     detailed_route -output_drc [stage_file eco_route_drc rpt] -verbose 0
