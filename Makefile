@@ -155,7 +155,7 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-check-own: check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
+check-own: check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree check-bumps
 
 # $(call router_check,SCRIPT,STAGE,LOG)
 router_check = $(ROUTER_ENV) CHECK_STAGE=$(2) $(call route_step,$(1)) 2>&1 | tee $(3) | grep "^check"; \
@@ -193,17 +193,22 @@ clean-flow:
 BUMP_SHIFTS ?= 0,0 6.25,0 12.5,0 18.75,0 25,0 31.25,0 37.5,0 43.75,0 0,13.67 12.5,13.67 25,13.67 37.5,13.67 \
 	14.14,0 39.14,0
 BUMP_JOBS ?= 4
-BUMP_OUT ?= $(BUILD)/bump_shift
 BUMP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(BLOCK).limits.toml)
+
+# $(call bump_study,BUILD,CONFIG,OUT)
+define bump_study
+	test -f $(1)/8_final.def
+	rm -rf $(3)
+	python3 scripts/bump_shift.py $(1)/8_final.def $(3) --base $(2) $(addprefix --case ,$(BUMP_SHIFTS))
+	ls $(3)/*.toml | xargs -P $(BUMP_JOBS) -I{} sh -c 'name=$$$$(basename {} .toml); \
+		signoff run {} -D build=$(1) --only power,ir -j 1 --out $(3)/runs/$$$$name > $(3)/$$$$name.log 2>&1; \
+		tail -1 $(3)/$$$$name.log'
+	python3 scripts/bump_shift.py $(1)/8_final.def $(3) $(addprefix --case ,$(BUMP_SHIFTS)) \
+		--collect $(BUMP_LIMIT) | tee $(3)/table.txt
+endef
+
 check-bumps:
-	test -f $(BUILD)/8_final.def
-	rm -rf $(BUMP_OUT)
-	python3 scripts/bump_shift.py $(BUILD)/8_final.def $(BUMP_OUT) $(addprefix --case ,$(BUMP_SHIFTS))
-	ls $(BUMP_OUT)/*.toml | xargs -P $(BUMP_JOBS) -I{} sh -c 'name=$$(basename {} .toml); \
-		signoff run {} -D build=$(BUILD) --only power,ir -j 1 --out $(BUMP_OUT)/runs/$$name > $(BUMP_OUT)/$$name.log 2>&1; \
-		tail -1 $(BUMP_OUT)/$$name.log'
-	python3 scripts/bump_shift.py $(BUILD)/8_final.def $(BUMP_OUT) $(addprefix --case ,$(BUMP_SHIFTS)) \
-		--collect $(BUMP_LIMIT) | tee $(BUMP_OUT)/table.txt
+	$(call bump_study,$(BUILD),signoff/$(BLOCK).toml,$(BUILD)/bump_shift)
 
 # proofs of mutants against the RTL, outside CI
 # The survivor of the mutant check must be proved equal on the whole block and on the scheduler alone.
@@ -233,7 +238,7 @@ ECO_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) ECO_START=$(
 ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
 KIT_VIEWS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 	$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
-.PHONY: eco signoff-eco check-eco check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift
+.PHONY: eco signoff-eco check-eco check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift check-eco-bumps
 
 $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(ECO_STAMPS)
@@ -264,7 +269,8 @@ signoff-eco: eco
 	exit $$status
 
 # the ECO's own targets, then the frozen block's own checks that still apply, run on the ECO's layout
-check-eco: check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift
+check-eco: check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift \
+	check-eco-bumps
 
 # $(call eco_check,SCRIPT,LOG)
 eco_check = $(ECO_ENV) CHECK_STAGE=8_final SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(call route_step,$(1)) 2>&1 | tee $(2) | grep "^check"; \
@@ -294,3 +300,6 @@ check-eco-scan-shift: check-eco-chains
 	$(call simulate,$(ECO_BUILD)/scan_shift/files.f,scan_shift_tb,1) > $(ECO_BUILD)/scan_shift/log.txt 2>&1; \
 	status=$$?; grep "^scan:\|rror" $(ECO_BUILD)/scan_shift/log.txt | tail -20; \
 	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(ECO_BUILD)/check_chains.log) passed, 0 failed" $(ECO_BUILD)/scan_shift/log.txt
+
+check-eco-bumps: $(ECO_BUILD)/8_final.gds
+	$(call bump_study,$(ECO_BUILD),signoff/$(BLOCK)_eco.toml,$(ECO_BUILD)/bump_shift)
