@@ -195,20 +195,20 @@ BUMP_SHIFTS ?= 0,0 6.25,0 12.5,0 18.75,0 25,0 31.25,0 37.5,0 43.75,0 0,13.67 12.
 BUMP_JOBS ?= 4
 BUMP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(BLOCK).limits.toml)
 
-# $(call bump_study,BUILD,CONFIG,OUT)
+# $(call bump_study,LAYOUT,CONFIG,OUT,VARS)
 define bump_study
 	test -f $(1)/8_final.def
 	rm -rf $(3)
 	python3 scripts/bump_shift.py $(1)/8_final.def $(3) --base $(2) $(addprefix --case ,$(BUMP_SHIFTS))
-	ls $(3)/*.toml | xargs -P $(BUMP_JOBS) -I{} sh -c 'name=$$$$(basename {} .toml); \
-		signoff run {} -D build=$(1) --only power,ir -j 1 --out $(3)/runs/$$$$name > $(3)/$$$$name.log 2>&1; \
-		tail -1 $(3)/$$$$name.log'
+	ls $(3)/*.toml | xargs -P $(BUMP_JOBS) -I{} sh -c 'name=$$(basename {} .toml); \
+		signoff run {} $(4) --only power,ir -j 1 --out $(3)/runs/$$name > $(3)/$$name.log 2>&1; \
+		tail -1 $(3)/$$name.log'
 	python3 scripts/bump_shift.py $(1)/8_final.def $(3) $(addprefix --case ,$(BUMP_SHIFTS)) \
 		--collect $(BUMP_LIMIT) | tee $(3)/table.txt
 endef
 
 check-bumps:
-	$(call bump_study,$(BUILD),signoff/$(BLOCK).toml,$(BUILD)/bump_shift)
+	$(call bump_study,$(BUILD),signoff/$(BLOCK).toml,$(BUILD)/bump_shift,-D build=$(BUILD))
 
 # proofs of mutants against the RTL, outside CI
 # The survivor of the mutant check must be proved equal on the whole block and on the scheduler alone.
@@ -302,4 +302,4 @@ check-eco-scan-shift: check-eco-chains
 	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(ECO_BUILD)/check_chains.log) passed, 0 failed" $(ECO_BUILD)/scan_shift/log.txt
 
 check-eco-bumps: $(ECO_BUILD)/8_final.gds
-	$(call bump_study,$(ECO_BUILD),signoff/$(BLOCK)_eco.toml,$(ECO_BUILD)/bump_shift)
+	$(call bump_study,$(ECO_BUILD),signoff/$(BLOCK)_eco.toml,$(ECO_BUILD)/bump_shift,-D build=$(BUILD) -D eco=$(ECO_BUILD))
