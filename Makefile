@@ -19,7 +19,7 @@ ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff handoff-eco \
 	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
-	signoff check-own check-bumps check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
+	signoff signoff-frozen check-own check-bumps check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
 all: gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so stages are redone
@@ -145,14 +145,27 @@ ci-rtl:
 	$(MAKE) --no-print-directory -k bench reset-xcheck
 
 # sign-off of the finished layout, then the project's own checks of what sign-off does not measure
-# RECORD=1 writes the run's figures to runs/signoff.csv, against which later runs are compared.
+# RECORD=1 writes the run's figures to runs/signoff.csv, against which later runs are compared. RELEASE=1 judges
+# the release bars, with nothing left open.
 SIGNOFF_OUT ?= build/signoff/$(BLOCK)
+SIGNOFF_JOBS ?= 4
 RECORD ?=
+RELEASE ?=
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
+# the frozen block and the ECO side by side, since the ECO starts from the frozen layout and not its sign-off
 signoff: gds
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
+	$(MAKE) --no-print-directory signoff-eco & eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	exit $$status
+
+signoff-frozen: gds
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 check-own: check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree check-bumps
@@ -264,7 +277,7 @@ eco: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/layout.png
 
 signoff-eco: eco
 	status=0; \
-	signoff run signoff/$(BLOCK)_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(BLOCK)_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-eco || status=1; \
 	exit $$status
 
