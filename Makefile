@@ -26,8 +26,7 @@ all: gds
 # on changed content, not on dates.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC)
@@ -255,8 +254,7 @@ KIT_VIEWS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 
 $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(ECO_STAMPS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_STAMPS)/kit.sum: flow/kit_update.tcl flow/setup.tcl $(KIT_VIEWS)
 $(ECO_STAMPS)/eco.sum: $(ECO_START) $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/layer_rc.tcl $(ECO_KIT)/rcx_patterns.rules \
