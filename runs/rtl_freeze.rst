@@ -25,4 +25,4 @@ mutants                         30 of 30 caught overall, 19 of 20 in control log
 At the first freeze the figures were 39,939 cells, 5,931 um2 and a die of 261.90 x 109.08 um, from the
 sign-off run of flow2-run6.
 
-The control mutant that survives sticks bus 0's late bit at 0 in the second pass of the grant loop only. A lookup of bus 0 that is late and was not granted in the first pass has no request or no free banks, so the second pass cannot grant it either, and no output changes. ``make mutant-proof`` proves the synthesized mutant equal to the RTL on the whole block and on the scheduler, and shows the same stuck-at in the first pass to differ (``runs/mutant_proof.rst``). Later runs of the mutant check counted it among the mutants proved equivalent, and gave 20 of 20 in control logic.
+The control mutant that survives sticks bus 0's late bit at 0 in the second pass of the grant loop only. A lookup of bus 0 that is late and was not granted in the first pass has no request or no free banks, so the second pass cannot grant it either, and no output changes. ``make mutant-proof`` proves the synthesized mutant equal to the RTL on the whole block and on the scheduler, and shows the same stuck-at in the first pass to differ (``runs/mutant_proof.rst``). The mutant check's own proof of it ends within its time limit in some runs, which then count 20 of 20 in control logic with one mutant proved equivalent, and not in others, which count 19 of 20 with this survivor.
