@@ -78,7 +78,9 @@ pdngen -dont_add_pins -failed_via_report [stage_file 2_power_grid_vias rpt]
 # via stacks, so that the nets alternate at the row pitch. As a layer of the generator's grid, M8 took the
 # whole field between two straps for a channel that it could not repair (PDN-0179), so the straps are drawn
 # here. They stop short of the SRAMs' keep-outs, where the SRAMs' own stacks stand. VDD rails lie on odd row
-# edges.
+# edges. They run out to the die's edges, because a rail's stack under an M9 strap that overhangs the core
+# edge has an M8 landing beyond it, and a strap that ended at the core edge left a 90 nm step beside the
+# next strap 50 nm away (M8.S.5).
 set core [$block getCoreArea]
 set m8 [[ord::get_db_tech] findLayer M8]
 set half_width [ord::microns_to_dbu [expr {$::m8_width / 2}]]
@@ -99,7 +101,7 @@ foreach {net_name first_row} [list VDD 1 VSS [expr {1 + $pitch_rows / 2}]] {
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     for {set edge $first_row} {[$core yMin] + $edge * $row + $half_width <= [$core yMax]} {incr edge $pitch_rows} {
         set y [expr {[$core yMin] + $edge * $row}]
-        set spans [list [list [$core xMin] [$core xMax]]]
+        set spans [list [list [[$block getDieArea] xMin] [[$block getDieArea] xMax]]]
         foreach keep_out $keep_outs {
             lassign $keep_out x0 y0 x1 y1
             if {$y + $half_width <= $y0 || $y - $half_width >= $y1} continue
