@@ -3,35 +3,35 @@ table_xbar,bench_latency_cycles,8
 table_xbar,bench_lookups_per_ns,4
 table_xbar,bench_window_end_ns,5038
 table_xbar,bench_window_start_ns,3038
-table_xbar,cell_area_um2,7393.78
+table_xbar,cell_area_um2,7445.92
 table_xbar,core_area_um2,27127.4
 table_xbar,die_area_um2,28715.5
 table_xbar,excepted_endpoints,8768
 table_xbar,exceptions,8
-table_xbar,hold_slack_ns,0.006316
+table_xbar,hold_slack_ns,0.00691
 table_xbar,max_delays_ns,1
 table_xbar,outline_aspect,2.40148
 table_xbar,period_ns,1
-table_xbar,power_mw,69.0543
-table_xbar,setup_slack_ns,0.045043
+table_xbar,power_mw,68.7684
+table_xbar,setup_slack_ns,0.060911
 table_xbar,synth_cells,40402
 table_xbar,timed_endpoints,36616
-table_xbar,wire_length_um,727253
+table_xbar,wire_length_um,730068
 table_xbar_eco,bench_latency_cycles,8
 table_xbar_eco,bench_lookups_per_ns,4
 table_xbar_eco,bench_window_end_ns,5038
 table_xbar_eco,bench_window_start_ns,3038
-table_xbar_eco,cell_area_um2,7497.18
+table_xbar_eco,cell_area_um2,7490.68
 table_xbar_eco,core_area_um2,27127.4
 table_xbar_eco,die_area_um2,28715.5
 table_xbar_eco,excepted_endpoints,8768
 table_xbar_eco,exceptions,8
-table_xbar_eco,hold_slack_ns,0.01062
+table_xbar_eco,hold_slack_ns,0.008438
 table_xbar_eco,max_delays_ns,1
 table_xbar_eco,outline_aspect,2.40148
 table_xbar_eco,period_ns,1
-table_xbar_eco,power_mw,69.3739
-table_xbar_eco,setup_slack_ns,0.021278
+table_xbar_eco,power_mw,69.0614
+table_xbar_eco,setup_slack_ns,0.013107
 table_xbar_eco,synth_cells,40402
 table_xbar_eco,timed_endpoints,36616
-table_xbar_eco,wire_length_um,728292
+table_xbar_eco,wire_length_um,730250
