@@ -37,7 +37,19 @@ proc sdc_without_drivers {path} {
 set ::clock_tree_built 1
 switch $view {
     lef {
-        write_abstract_lef $out_dir/$block.lef
+        # Every layer in use is blocked over the whole die, so that chip wiring keeps off the block, as the
+        # integration notes require; shape by shape, a quarter of M5 and a third of M7 stayed open. The block
+        # may be mirrored about either axis, never rotated.
+        write_abstract_lef -bloat_occupied_layers $out_dir/$block.lef
+        set file [open $out_dir/$block.lef]
+        set text [read $file]
+        close $file
+        if {![regsub {\n(\s*)(SIZE [^\n]*;)\n} $text "\n\\1ORIGIN 0 0 ;\n\\1\\2\n\\1SYMMETRY X Y ;\n" text]} {
+            error "handoff: no SIZE line in the LEF"
+        }
+        set file [open $out_dir/$block.lef w]
+        puts -nonewline $file $text
+        close $file
     }
     sdc {
         # the written copy resolves the helpers that the project's constraints source
@@ -60,6 +72,19 @@ switch $view {
         report_worst_slack -max
         report_worst_slack -min
         write_timing_model -library_name ${block}_$corner -cell_name $block $out_dir/$block.$corner.lib
+
+        # the model's area is the sum of its cells; the chip needs the die's
+        set die [[ord::get_db_block] getDieArea]
+        set area [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
+        set file [open $out_dir/$block.$corner.lib]
+        set text [read $file]
+        close $file
+        if {[regsub -all {(\n\s*area\s*:\s*)[0-9.]+;} $text "\\1$area;" text] != 1} {
+            error "handoff: the timing model has no single area line"
+        }
+        set file [open $out_dir/$block.$corner.lib w]
+        puts -nonewline $file $text
+        close $file
     }
     default {
         error "handoff: unknown view $view"
