@@ -204,7 +204,7 @@ clean-flow:
 # run of sign-off for each case, against the specification's limit
 BUMP_SHIFTS ?= 0,0 6.25,0 12.5,0 18.75,0 25,0 31.25,0 37.5,0 43.75,0 0,13.67 12.5,13.67 25,13.67 37.5,13.67 \
 	14.14,0 39.14,0
-BUMP_JOBS ?= 4
+BUMP_JOBS ?= 7
 BUMP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(BLOCK).limits.toml)
 
 # $(call bump_study,LAYOUT,CONFIG,OUT,VARS)
