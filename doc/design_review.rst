@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, F6 came from the first placements, and S1 and S2 came from a second review of the specification by the same rules.
+The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, F6 came from the first placements, S1 and S2 came from a second review of the specification by the same rules, and L1 came from a review of the signed-off layout.
 
 Bench tests are named as in the ``+test`` argument, which lists the tests of one run.
 
@@ -99,3 +99,8 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - A 3 ns core reset just after a reg_clk edge ends before the next reg_clk edge, so the register-domain flag never saw it. Every table was disabled and the flag read 0, so software would not reload the mapping. A register port reset could also change the flag.
      - The flag is a core register, set at every core edge in reset and cleared only by a write. The core's reset synchronizer holds any reset for at least two core edges. A register port reset leaves it alone.
      - ``reset_flag``: the short reset, a register port reset alone, and a write with bit 0 clear
+   * - L1
+     - serious
+     - The signed-off drop (1.12 % on VSS) held only while one of bank 0's M9 VSS straps lay under an assumed north pad, with the M9 offset set by hand. The die's 262.60 um is no multiple of the 25 um bump pitch, so 80 copies under one bump grid see the bumps at different places. With the bump map moved, the drop reached 3.81 % (run bumps-flow5).
+     - M8 gets a strap on every rail, so that a bank that no pad of its row covers reaches the straps under nearby pads sideways, and the M9 offset is found by the grid script again. The drop is judged over one period of bump positions.
+     - ``make check-bumps`` and the ECO's own ``check-eco-bumps``: fourteen power and drop runs with the bump map moved along and across the rows, including the two positions that leave the lone banks uncovered (runs bumps-flow6 and bumps-eco6)
