@@ -12,8 +12,8 @@ Views
 View           Content
 ============== ===================================================================================
 GDS            the routed block with the standard cells merged; the SRAMs are referenced by name
-LEF            the block's abstract, pins on M4 and M6, supply pins on M9, obstructions shape by shape on M1 to M9
-Liberty        one timing view of the ``func`` mode for each of the SS, TT and FF corners, each written in its own session without the ports' driving cell
+LEF            the block's abstract, pins on M4 and M6, supply pins on M9, every layer from M1 to M9 blocked over the die
+Liberty        one timing view of the ``func`` mode for each of the SS, TT and FF corners, each written in its own session without the ports' driving cell, with the die's area
 netlist        the final Verilog netlist with scan inserted
 SPEF           extracted parasitics for each corner (ASAP7 has one set of RC rules, so the files are equal)
 SDC            the constraints of the ``func`` and ``shift`` modes
@@ -24,28 +24,28 @@ The timing model leaves out exceptions given with ``-through`` or ``-to``, so it
 Placement and pins
 ------------------
 
-The block must not be rotated, because its SRAM supply stripes and pins run on M4 in the kit's preferred direction. Mirroring about the vertical axis swaps the west and east edges, which the chip's floorplan must then follow. Key buses, the register port, clocks, resets, ``scan_en`` and ``scan_in`` enter on the west edge. Results and ``scan_out`` leave on the east edge, so the block fits a data flow from the key extractor on its west to the action units on its east. The block uses M1 to M7 for signals and M8 and M9 for its grid, so chip wiring must not cross it except for the chip grid's connections to its M9 straps.
+The block must not be rotated, because its SRAM supply stripes and pins run on M4 in the kit's preferred direction. It may be mirrored about either axis (the LEF's ``SYMMETRY X Y``). Mirroring about the vertical axis swaps the west and east edges, which the chip's floorplan must then follow. Key buses, the register port, clocks, resets, ``scan_en`` and ``scan_in`` enter on the west edge. Results and ``scan_out`` leave on the east edge, so the block fits a data flow from the key extractor on its west to the action units on its east. The block uses M1 to M7 for signals and M8 and M9 for its grid, so chip wiring must not cross it except for the chip grid's connections to its M9 straps.
 
 Supply
 ------
 
-VDD and VSS are fed over the block's M9 pins, which lie on its M9 straps under an assumed bump map: two rows at a quarter and three quarters of the block's height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads. The chip's bump map must match it, or the pins and the drop analysis are redone. The block's own static drop, from those pins to the cells and SRAMs, is held to 3 % of the supply per rail with each SRAM at 3 mW. The chip's grid adds its own drop between the bumps and these pins, so the chip's budget for that part is the chip's limit less the block's share.
+VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The LEF's supply pins lie on those straps under one assumed bump map (two rows at a quarter and three quarters of the block's height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads), but the grid does not depend on it. With the same map moved over the block along and across the rows, over one period in both directions, the block's own static drop stayed at most 2.37 % (2.38 % on the ECO database) per rail with each SRAM at 3 mW (run bumps-flow6, and bumps-eco6 for the ECO database). Copies may therefore sit anywhere under the chip's bump grid, as long as it keeps that kind of map: each rail's pads every 50 um along a row, rows about 55 um apart, and pads of at least 16 um over the M9 straps. A sparser map, or pads that reach only some of the straps, needs the study (``make check-bumps``) run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz. They are asynchronous. Inside the block, only single control levels pass through two-flop synchronizers, and the register port's address and data cross as buses that are held stable while a synchronized level says they may be read:
 
-====================================== =============== ==============================================================================
-Signal                                 Direction       How it crosses
-====================================== =============== ==============================================================================
-request level                          port to core    two-flop synchronizer in the core domain
-address, write flag, write data        port to core    held stable from before the request rises until the acknowledge returns, and read only behind the synchronized request
-acknowledge level                      core to port    two-flop synchronizer in the register domain
-read data                              core to port    held stable while the acknowledge is high, and loaded only behind the synchronized acknowledge
-core reset released                    core to port    two-flop synchronizer in the register domain, so that no transfer starts while the core is in reset
-``rst_n``, ``reg_rst_n``               into each domain asserted asynchronously, released through a reset synchronizer of the domain
-====================================== =============== ==============================================================================
+=============================== ================ ======================================================================================================================
+Signal                          Direction        How it crosses
+=============================== ================ ======================================================================================================================
+request level                   port to core     two-flop synchronizer in the core domain
+address, write flag, write data port to core     held stable from before the request rises until the acknowledge returns, and read only behind the synchronized request
+acknowledge level               core to port     two-flop synchronizer in the register domain
+read data                       core to port     held stable while the acknowledge is high, and loaded only behind the synchronized acknowledge
+core reset released             core to port     two-flop synchronizer in the register domain, so that no transfer starts while the core is in reset
+``rst_n``, ``reg_rst_n``        into each domain asserted asynchronously, released through a reset synchronizer of the domain
+=============================== ================ ======================================================================================================================
 
 Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
 

@@ -28,7 +28,7 @@ E6       action read    action row crosses to the hitting way's action banks, wh
 E7       result         SRAM data passes the result crossbar into the output registers
 ======== ============== ==============================================================================================
 
-Key read, compare, merge and action read are in sequence because the action row depends on which way hit. The stages that carry data across the die (E3, E6, E7) have a whole cycle for wire. The result stage is the longest, at about 770 ps at SS: SRAM clock to data with derate 252 ps, 290 um of buffered M6 235 ps, fan-out and a 10:1 select 200 ps, setup and uncertainty 80 ps.
+Key read, compare, merge and action read are in sequence because the action row depends on which way hit. The stages that carry data across the die (E3, E6, E7) have a whole cycle for wire. The result stage is the longest, budgeted at about 770 ps at SS: SRAM clock to data with derate 252 ps, 290 um of buffered M6 235 ps, fan-out and a 10:1 select 200 ps, setup and uncertainty 80 ps.
 
 Tables and entries
 ------------------
@@ -171,7 +171,7 @@ Modes are ``func`` and ``shift``. Full scan replaces every flop but the first st
 Floorplan
 ---------
 
-The outline is a 2.4:1 rectangle with its long side east-west, sized for 48 % utilization of the core by synthesized standard cells and SRAMs. The core is made of whole rows and sites, and its size is computed by the floorplan script from the synthesized area. The first full synthesis gave 5,931 um2 of standard cells and the ten SRAMs take 7,022 um2 (16.72 x 42.0 um each), which gives a die of about 262 x 109 um.
+The planned size is about 48,000 cells and the ten 256 x 64 SRAMs. Synthesis of the RTL frozen at commit 59f0453 gives 40,402 cells, and the placed block of run flow6-final holds 48,915 cells, the clock tree, buffers and hold cells included, with taps, fill and decaps left out. The outline is a 2.4:1 rectangle with its long side east-west, sized for 48 % utilization of the core by synthesized standard cells and SRAMs. The core is made of whole rows and sites, and its size is computed by the floorplan script from the synthesized area. The synthesized cells take 5,999 um2 in their layout sizes and the ten SRAMs 7,022 um2 (16.72 x 42.0 um each), which gives a core of 258.28 x 105.03 um and a die of 262.60 x 109.35 um (28,716 um2).
 
 ::
 
@@ -179,20 +179,22 @@ The outline is a 2.4:1 rectangle with its long side east-west, sized for 48 % ut
        |           |    middle band      |           |
     S  |           | S0> <S1 S2> <S3 S4> |           |
 
-The SRAMs stand unrotated, five along the north core edge and five along the south, flush with the edge. Their signal pins are all on one 42 um side on M4, so they are placed as mirrored pairs whose pin sides face a shared channel of about 20 um, where the two banks' slices sit. The field of SRAMs lies against the west band, which takes capture, hash, scheduler, register port and the mapping tables. The entry queue and merge units sit in the middle band between the SRAM rows. The east band takes the result crossbar and the output registers, because 640 action bits fan out to 1,024 output bits there. The bands' widths are derived by the floorplan script from the synthesized area of their units, at 42 % density in the west band and 30 % in the east band, and came out at about 77 um and 37 um. The bands guide global placement only and are lifted before legalization. No region may exceed 55 % cell density at placement.
+The SRAMs stand unrotated, five along the north core edge and five along the south, flush with the edge. Their signal pins are all on one 42 um side on M4, so they are placed as mirrored pairs whose pin sides face a shared channel of about 20 um, where the two banks' slices sit. The field of SRAMs lies against the west band, which takes capture, hash, scheduler, register port and the mapping tables. The entry queue and merge units sit in the middle band between the SRAM rows. The east band takes the result crossbar and the output registers, because 640 action bits fan out to 1,024 output bits there. The bands' widths are derived by the floorplan script from the synthesized area of their units, at 42 % density in the west band and 30 % in the east band, and came out at 78.6 um and 32.0 um in run flow6-final. The bands guide global placement only and are lifted before legalization. No region may exceed 55 % cell density at placement.
 
-The mapping tables are in the west band, not between the SRAM rows, because every lookup reads all 16 tables' grids in the hash units. In the middle band that put 1,200 to 1,500 wires across the SRAM field, where only M6 runs over the SRAMs, and global routing overflowed.
+The mapping tables are in the west band, not between the SRAM rows, because every lookup reads all 16 tables' grids in the hash units. In the middle band that put 1,200 to 1,500 wires across the SRAM field, where only M6 runs over the SRAMs, and global routing overflowed (design review row F6).
 
-Back-to-back SRAMs stand 2 um apart, because their M4 pin shapes and obstructions break the M4 spacing rule when they abut. Each key input and register port input has a buffer at its port. Global placement aims at a density of 0.46, which kept the densest bin at 54.9 % against the 55 % cap; 0.50 gave 60 %.
+Back-to-back SRAMs stand 2 um apart, because their M4 pin shapes and obstructions break the M4 spacing rule when they abut. Each key input and register port input has a buffer at its port. Global placement aims at a density of 0.46, and the cells of any bin above 52 % after the wire-length pass are padded by two sites and legalized again. The densest bin of run flow6-final holds 54.8 % against the 55 % cap, at the input buffers along the west edge.
 
 Key buses, register port, clocks, resets, ``scan_en`` and ``scan_in`` are on the west edge. Results and ``scan_out`` are on the east edge. Pins are on M4 and M6. Signals route on M1 to M7. East-west buses cross the SRAM field on M6, above the SRAMs' M4 obstructions. Power straps are on M8 and M9 only. Static IR drop must stay within 3 % per rail with each SRAM at 3 mW.
 
 Power grid
 ^^^^^^^^^^
 
-M9 straps of 1.8 um at a 5.8 um pitch run north-south over the whole die, at the offset that lays the most whole straps over the SRAMs, so every SRAM has at least one VDD and one VSS strap across it. M8 runs east-west, parallel to the cell rails, so the rails cannot reach it through the grid generator's own connections. The flow therefore draws M8 straps itself: 0.36 um straps on every 22nd row edge between the rails' via stacks, and 0.34 um straps on every supply stripe of each SRAM row, shared by back-to-back SRAMs. Stacked vias join the straps to the M1 and M2 rails and to the SRAMs' M4 stripes. They use single cuts from M5 to M7 at a cut pitch of 0.08 um, because wider via arrays break the kit's M7 width and V6 spacing rules.
+M9 straps of 1.8 um at a 5.8 um pitch run north-south over the whole die, at the offset that lays the most whole straps over the SRAMs, so every SRAM has at least one VDD and one VSS strap across it. M8 runs east-west and carries current sideways to the straps under the nearest bumps. The rails cannot reach it through the grid generator's own connections, so the flow draws M8 itself: a 0.22 um strap on every rail, of the rail's own net, so that the nets alternate at the 0.27 um row pitch, and 0.34 um straps on every supply stripe of each SRAM row, shared by back-to-back SRAMs. Stacked vias join the rails and the SRAMs' M4 stripes to both layers. They use single cuts from M5 to M7 at a cut pitch of 0.08 um, because wider via arrays break the kit's M7 width and V6 spacing rules.
 
-The block is fed over M9 pins where the chip's supply bumps are assumed to land: two rows at a quarter and three quarters of the height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads. Each pad becomes an M9 pin on the straps under it, 59 pin shapes in all. The sign-off drop at these pins was 0.99 % on VDD and 1.15 % on VSS. With a feed at one point a bump, the first grid read 7.5 % and 12.4 %. The bump map is an assumption that chip integration must confirm.
+The chip places 80 copies under one bump grid, and the die's width is no multiple of the bump pitch, so the grid must hold the drop wherever the bumps land. A bank that no pad of its own row covers sends its 8.7 mA (6 mW at the typical 0.7 V) through M8 to the straps under nearby pads. With M8 only on every 22nd row edge, half of that current was still in the bank's own three M9 straps 14 um below it, on its way to the far row, and the drop reached 3.8 % (run bumps-flow5). With a strap on every rail the worst drop over one period of bump positions is 2.37 % (run bumps-flow6). M8 therefore breaks the kit's M8.S.8, which asks 1 um beside any edge of 1 um or more. The rails' own via landings on M8 break it at any drawing, and the one drawing that meets it, M8 only under the M9 straps, read 3.4 % (run m8-columns). Sign-off does not judge that rule, because stock blocks break it too.
+
+The block is fed over M9 pins drawn under one assumed bump map: two rows at a quarter and three quarters of the height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads. Each pad becomes an M9 pin on the straps under it, 59 pin shapes in all. The sign-off drop at these pins is 0.91 % on VDD and 1.86 % on VSS in run flow6-final.
 
 Kit update
 ----------
