@@ -1,5 +1,5 @@
 eco-run1: kit-update ECO with setup repair left free
-===================================================
+====================================================
 
 The first ECO run took the signed-off layout of flow3-final through ``flow/eco.tcl`` as committed, but with
 ``repair_timing -setup -setup_margin 5`` and no other option. It ran on a copy of that layout in

@@ -20,7 +20,7 @@ IR drop VDD / VSS        not run           7.5% / 12.4%      0.99% / 1.15%
 hold cells               5,202             2,823             2,206
 hold cell area           422.6 um2         192.1 um2         162.4 um2
 cell area                7,479.3 um2       7,308.5 um2       7,292.1 um2
-densest bin, placement  59.2%             53.7%             54.9%
+densest bin, placement   59.2%             53.7%             54.9%
 SLVT share               2.4%              1.3%              2.2%
 =======================  ================  ================  ================
 

@@ -1,5 +1,5 @@
 flow4: bank roles and the core's reset flag, and the crowded bins they left
-==========================================================================
+===========================================================================
 
 The RTL of commit 59f0453 adds BANK_ROLE, the role check in each hash unit and the reset flag in the core
 (design review rows S1 and S2). Synthesis gives 40,412 cells and 12,878 um2 with the SRAMs, so the outline
