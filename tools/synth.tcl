@@ -16,7 +16,17 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 # DFFHQx4 and the latches have no scan twin, scan flops go in after the floorplan, and clock gates come only
 # from the RTL's wrapper. The fractional drives are barred to ease routing, as in the kit's own flow.
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# A configuration on the late kit release names the file of its banned cells, which synthesis never uses.
+# The command takes one list.
+set barred {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+if {[info exists env(BANNED_CELLS)] && $env(BANNED_CELLS) ne ""} {
+    set in [open $env(BANNED_CELLS)]
+    set banned [lsearch -all -inline -not [split [read $in] \n] {}]
+    close $in
+    if {![llength $banned]} { error "synthesis: $env(BANNED_CELLS) lists no cell" }
+    lappend barred {*}$banned
+}
+set_dont_use $barred
 
 # Every module keeps its borders, and every cell its module's path in its name, so that the floorplan can
 # find a unit's cells by query. Optimising across the borders moved the mapping tables' read mux into the
