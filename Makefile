@@ -1,9 +1,38 @@
+# A configuration is a build of the block under its own name, with its settings in flow/$(BLOCK)/, its sign-off
+# in signoff/$(BLOCK).toml and, where it differs from the defaults below, its make settings in
+# flow/$(BLOCK)/config.mk.
 BLOCK ?= table_xbar
-DESIGN_JSON ?= design.json
-BUILD ?= build/$(BLOCK)
+-include flow/$(BLOCK)/config.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
+
+# the design file with the bench's clock, the constraints of both modes, and the settings that the
+# configuration's own settings source
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(BLOCK)
+FUNC_SDC ?= constraints/$(BLOCK).func.sdc
+SHIFT_SDC ?= constraints/$(BLOCK).shift.sdc
+BASE_SETTINGS ?=
+
+# kit files: the platform's cells with none banned, its layer RC for estimates and its extraction rules,
+# unless the configuration is built on the late kit release (KIT = late), whose files flow/kit_update.tcl
+# writes into $(BUILD)/kit
+KIT ?= platform
+KIT_VIEWS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
+ifeq ($(KIT),late)
+KIT_FILES_DIR := $(BUILD)/kit
+BANNED_CELLS := $(KIT_FILES_DIR)/banned_cells.txt
+LAYER_RC := $(KIT_FILES_DIR)/layer_rc.tcl
+RCX_RULES := $(KIT_FILES_DIR)/rcx_patterns.rules
+KIT_FILES := $(BANNED_CELLS) $(LAYER_RC) $(RCX_RULES)
+else
+BANNED_CELLS :=
+LAYER_RC := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_FILES :=
+endif
 
 include tools/tools.mk
 export THREADS
@@ -11,11 +40,11 @@ export THREADS
 TOP := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) top)
 RTL := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) files)
 RESETS := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) resets)
-FUNC_SDC := constraints/$(BLOCK).func.sdc
-SDC := constraints/$(BLOCK).common.sdc $(FUNC_SDC) constraints/$(BLOCK).shift.sdc
-SETTINGS := flow/setup.tcl $(wildcard flow/$(BLOCK)/*.tcl)
+SDC := constraints/$(TOP).common.sdc $(sort constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(FUNC_SDC) $(SHIFT_SDC))
+SETTINGS := flow/setup.tcl $(wildcard flow/$(BLOCK)/*.tcl) $(BASE_SETTINGS) $(KIT_FILES)
 STAMPS := $(BUILD)/stamps
-ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS)
+ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	LAYER_RC=$(LAYER_RC) BANNED_CELLS=$(BANNED_CELLS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff handoff-eco \
 	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
@@ -28,7 +57,7 @@ $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
 	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+$(STAMPS)/synth.sum: $(DESIGN_JSON) $(RTL) $(SDC) $(BANNED_CELLS) tools/synth.tcl tools/tools.mk
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC)
 $(STAMPS)/power_grid.sum: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(SETTINGS)
 $(STAMPS)/scan_swap.sum: $(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(SETTINGS)
@@ -42,8 +71,15 @@ $(STAMPS)/finish.sum: $(BUILD)/7_route.odb flow/finish.tcl $(SETTINGS)
 synth: $(BUILD)/synth/synth.v
 $(BUILD)/synth/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(BUILD)/synth
-	$(call synthesize,$(TOP),$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; exit 1)
+	BANNED_CELLS=$(BANNED_CELLS) $(call synthesize,$(TOP),$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/synth/log.txt
+
+# the late kit release's files of a configuration built on it
+ifeq ($(KIT),late)
+$(STAMPS)/kit.sum: flow/kit_update.tcl flow/setup.tcl $(KIT_VIEWS)
+$(KIT_FILES) &: $(STAMPS)/kit.sum
+	tclsh flow/kit_update.tcl $(PLATFORM_DIR) $(KIT_FILES_DIR)
+endif
 
 # layout stages, each from the previous stage's database
 define stage
@@ -76,11 +112,12 @@ $(BUILD)/layout.png: $(BUILD)/8_final.gds flow/picture.py
 # hand-off views of a routed block, the frozen one or the ECO's
 # The SPEF of each corner is the sign-off run's extraction, so that block's sign-off must have run on the same layout.
 CORNERS := SS TT FF
-HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).func.sdc $(BLOCK).shift.sdc \
-	$(foreach corner,$(CORNERS),$(BLOCK).$(corner).lib $(BLOCK).$(corner).spef)
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).func.sdc $(TOP).shift.sdc \
+	$(foreach corner,$(CORNERS),$(TOP).$(corner).lib $(TOP).$(corner).spef)
 
 # $(call handoff_step,BUILD_DIR,SETTINGS,LOG)
-handoff_step = BLOCK=$(BLOCK) BUILD_DIR=$(1) THREADS=$(THREADS) HANDOFF_DIR=$(1)/handoff $(2) $(call route_step,flow/handoff.tcl) \
+handoff_step = BLOCK=$(BLOCK) BUILD_DIR=$(1) THREADS=$(THREADS) HANDOFF_DIR=$(1)/handoff FUNC_SDC=$(FUNC_SDC) \
+	SHIFT_SDC=$(SHIFT_SDC) $(2) $(call route_step,flow/handoff.tcl) \
 	> $(1)/handoff/$(3).log 2>&1 || { tail -20 $(1)/handoff/$(3).log; exit 1; }
 
 # $(call handoff_views,BUILD_DIR,SIGNOFF_OUT)
@@ -88,9 +125,9 @@ define handoff_views
 @for corner in $(CORNERS); do test -s $(2)/parasitics/$$corner.spef || \
 	{ echo "handoff: $(2)/parasitics/$$corner.spef is missing, run its sign-off first"; exit 1; }; done
 rm -rf $(1)/handoff && mkdir -p $(1)/handoff
-cp $(1)/8_final.gds $(1)/handoff/$(BLOCK).gds
-cp $(1)/8_final.v $(1)/handoff/$(BLOCK).v
-for corner in $(CORNERS); do cp $(2)/parasitics/$$corner.spef $(1)/handoff/$(BLOCK).$$corner.spef; done
+cp $(1)/8_final.gds $(1)/handoff/$(TOP).gds
+cp $(1)/8_final.v $(1)/handoff/$(TOP).v
+for corner in $(CORNERS); do cp $(2)/parasitics/$$corner.spef $(1)/handoff/$(TOP).$$corner.spef; done
 $(call handoff_step,$(1),VIEW=lef,lef)
 for mode in func shift; do $(call handoff_step,$(1),VIEW=sdc MODE=$$mode,sdc_$$mode); done
 for corner in $(CORNERS); do $(call handoff_step,$(1),VIEW=liberty CORNER=$$corner,liberty_$$corner); done
@@ -248,8 +285,6 @@ ECO_KIT := $(ECO_BUILD)/kit
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) ECO_START=$(ECO_START) KIT_DIR=$(ECO_KIT)
 ECO_SIGNOFF_OUT ?= build/signoff/$(BLOCK)_eco
-KIT_VIEWS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-	$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
 .PHONY: eco signoff-eco check-eco check-eco-rules check-eco-cells check-eco-slvt check-eco-chains check-eco-clock-tree check-eco-scan-shift check-eco-bumps
 
 $(ECO_STAMPS)/%.sum: FORCE

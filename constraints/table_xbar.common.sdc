@@ -15,15 +15,20 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # clock domain crossings
 # clk and reg_clk are asynchronous. Each path between them ends on a two-flop synchronizer, or carries data held
 # stable behind a synchronized request or acknowledge, so it is bounded to one core period with no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks reg_clk]
+# The bound is the functional core period in both modes: 1000 ps unless a grade's constraints set
+# ::crossing_bound before they source these.
+if {![info exists ::crossing_bound]} {
+    set ::crossing_bound 1000
+}
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and reg_rst_n are asserted asynchronously and reach only the reset synchronizers' clear pins, so they are
 # bounded like a crossing and have no removal check.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # scan ports by domain

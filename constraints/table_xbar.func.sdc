@@ -1,5 +1,8 @@
-# core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# core clock, 1000 ps unless a grade's constraints set ::core_period before they source these
+if {![info exists ::core_period]} {
+    set ::core_period 1000
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 
 # register port clock
 create_clock -name reg_clk -period 8000 [get_ports reg_clk]
@@ -19,7 +22,7 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 source constraints/table_xbar.common.sdc
 source /opt/signoff/sdc.tcl
 
-# key buses
+# key buses and results: the chip's budgets, in absolute time at every clock of the core
 set core [at_mean_arrival clk]
 set key_ports [get_ports {key_valid* key_table* key_data*}]
 set_input_delay {*}$core -max 400 $key_ports
@@ -40,11 +43,12 @@ set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # scan ports at 40% of their domain's period
-set_input_delay {*}$core -max 400 [get_ports scan_en]
+set core_scan_budget [expr {0.4 * $::core_period}]
+set_input_delay {*}$core -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$register -max 3200 $register_scan_in
 set_input_delay {*}$register -min 0 $register_scan_in

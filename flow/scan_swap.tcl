@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
     set group [$inst getGroup]
     odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    # a twin that the kit bans is taken in the next slower threshold of the same footprint
+    set twin SDFHx${drive}_ASAP7_75t_$flavour
+    if {[is_banned $twin]} { set twin SDFHx${drive}_ASAP7_75t_L }
+    if {[is_banned $twin]} { error "scan: no unbanned scan twin for $name" }
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
     dict for {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }

@@ -5,6 +5,15 @@ source flow/$::block/setup.tcl
 source flow/$::block/floorplan.tcl
 file mkdir $::build_dir
 
+# the constraints and kit files of the configuration, from its make settings; the defaults are the
+# platform's files and the block's own constraints
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set ::func_sdc [setting FUNC_SDC constraints/$::design.func.sdc]
+set ::layer_rc [setting LAYER_RC $::platform_dir/setRC.tcl]
+set ::banned_cells_file [setting BANNED_CELLS ""]
+
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # technology and cells
@@ -31,6 +40,23 @@ foreach corner {SS FF} {
 # took a bin of the west band to 59%.
 set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* CKINVDC*}
 
+# cells that the kit bans are never used, not even by the stages that free some of the barred ones
+proc banned_cells {} {
+    if {$::banned_cells_file eq ""} { return {} }
+    set in [open $::banned_cells_file]
+    set cells [lsearch -all -inline -not [split [read $in] \n] {}]
+    close $in
+    if {![llength $cells]} { error "setup: $::banned_cells_file lists no cell" }
+    return $cells
+}
+set ::banned [banned_cells]
+if {[llength $::banned]} {
+    set_dont_use [get_lib_cells -quiet [lmap cell $::banned { string cat */ $cell }]]
+}
+proc is_banned {master} {
+    expr {[lsearch -exact $::banned $master] >= 0}
+}
+
 proc stage_file {name extension} {
     return [file join $::build_dir $name.$extension]
 }
@@ -39,9 +65,9 @@ proc stage_file {name extension} {
 # paths at 1 GHz are not timed, because in shift they have 10 ns and in functional mode scan_en is 0.
 proc read_constraints {} {
     set ::scan_en_free 1
-    read_sdc constraints/$::design.func.sdc
+    read_sdc $::func_sdc
     set_false_path -setup -from [get_ports $::scan_enable_port]
-    source $::platform_dir/setRC.tcl
+    source $::layer_rc
     set_wire_rc -clock -layer M5
 
     # the platform gives the supply straps no resistance; these are the extraction rules' values

@@ -15,9 +15,9 @@ proc fail {what} {
 set ::scan_en_free 0
 set messages ""
 with_output_to_variable messages {
-    read_sdc constraints/$::design.func.sdc
+    read_sdc $::func_sdc
 }
-source $::platform_dir/setRC.tcl
+source $::layer_rc
 foreach line [split $messages "\n"] {
     if {[regexp {not found|does nothing|matches nothing|no such|\[ERROR} $line]} {
         fail "sdc: $line"
