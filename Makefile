@@ -141,6 +141,26 @@ handoff: gds
 handoff-eco: eco
 	$(call handoff_views,$(ECO_BUILD),$(ECO_SIGNOFF_OUT))
 
+# the 1.1 GHz grade, a configuration of its own (flow/table_xbar_1100/), built and signed off by these targets
+# and never by the release 1.0 ones
+GRADE := table_xbar_1100
+.PHONY: gds-1100 signoff-1100 handoff-1100 check-utilization-1100
+gds-1100:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) gds
+signoff-1100:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) signoff-frozen
+handoff-1100:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) handoff
+check-utilization-1100:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) check-utilization
+
+# The grade keeps release 1.0's die, core, SRAM places and pins, which this target writes into the grade's
+# settings from release 1.0's floorplan (the generated file is committed).
+.PHONY: release-floorplan
+release-floorplan: build/table_xbar/1_floorplan.odb
+	python3 scripts/release_floorplan.py build/table_xbar/1_floorplan.def flow/$(GRADE)/release_floorplan.tcl \
+		--source "release 1.0 (run flow6-final)"
+
 # checks after global placement
 check-ci: $(BUILD)/4_global_place.odb
 	$(ROUTER_ENV) RESETS="$(RESETS)" $(call route_step,scripts/check_placed.tcl) 2>&1 | tee $(BUILD)/check_placed.log | grep "^check"; \
@@ -170,9 +190,10 @@ reset-xcheck:
 	$(call reset_xcheck,1) > $(BUILD)/reset_xcheck.log 2>&1; status=$$?; tail -2 $(BUILD)/reset_xcheck.log; \
 	test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(BUILD)/reset_xcheck.log
 
-# the checks after global placement run side by side, and beside the RTL checks, to keep CI near twenty minutes
+# the checks after global placement run side by side, and beside the RTL checks and the grade's utilization
+# after synthesis, to keep CI near twenty minutes
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-layout ci-rtl
+	$(MAKE) --no-print-directory -j 3 ci-layout ci-rtl check-utilization-1100
 
 ci-layout: $(BUILD)/4_global_place.odb
 	$(MAKE) --no-print-directory -j 3 ci-flow equivalence early

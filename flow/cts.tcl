@@ -129,6 +129,7 @@ estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin 10
 unset_dont_use $::hold_cells
+port_hold_delay placement
 repair_timing -hold -hold_margin $::hold_margin
 
 # A delay cell on a long wire can exceed the slew limit. The buffers of that repair moved hold by up to

@@ -19,8 +19,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $sram_area) / $::utilization}]
 
+# A configuration that must fit a released outline gives its die, core, SRAM field and pins as
+# ::fixed_die, ::fixed_core, ::fixed_field_x, ::fixed_srams and ::fixed_pins; the utilization then
+# follows from its synthesis and the floorplan check holds it to the target.
+set fixed [info exists ::fixed_die]
+
 # die width over height is the aspect, so the core takes the margin off both sides; of the row counts
 # near that height, the one whose width for the area gives the aspect best is taken
+if {$fixed} {
+    lassign $::fixed_die die_x0 die_y0 die_x1 die_y1
+    lassign $::fixed_core core_x0 core_y0 core_x1 core_y1
+    set off [expr {max(abs($die_x0), abs($die_y0), abs($core_x0 - $core_y0), abs($core_x0 - ($die_x1 - $core_x1)), abs($core_y0 - ($die_y1 - $core_y1)))}]
+    if {$off > 1e-6} {
+        error "floorplan: the fixed core $::fixed_core is not centred in the die $::fixed_die"
+    }
+    set ::core_margin $core_x0
+}
 set margin $::core_margin
 set a $::die_aspect
 set ideal [expr {(2 * $margin * ($a + 1) + sqrt(pow(2 * $margin * ($a + 1), 2) - 4 * $a * (4 * $margin * $margin - $core_area))) / (2 * $a) - 2 * $margin}]
@@ -34,6 +48,10 @@ foreach offset {-2 -1 0 1 2} {
         set core_height $height
         set core_width $width
     }
+}
+if {$fixed} {
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
 }
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -87,15 +105,18 @@ set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set west_cells [unit_cells $::west_units]
 set west_band [expr {ceil($::scan_growth * [cell_area $west_cells] / ($::band_density * $core_height) / $::site_width) * $::site_width}]
-set field_x [expr {$margin + $west_band}]
+set field_x [expr {$fixed ? $::fixed_field_x : $margin + $west_band}]
 set pair_pitch [expr {2 * $sram_width + $::pin_channel + $::sram_gap}]
 set north_y [expr {floor(($margin + $core_height - $sram_height) / $::pin_pitch) * $::pin_pitch}]
 set south_y $margin
 
 # even slots are mirrored so that their pins face east into the channel, odd slots face west; an odd slot
 # keeps the gap to the next pair after snapping to the site grid
+# A value already on the grid stays there, whatever the rounding of its division.
 proc snap {x direction} {
-    expr {[tcl::mathfunc::$direction [expr {$x / $::site_width}]] * $::site_width}
+    set sites [expr {$x / $::site_width}]
+    if {abs($sites - round($sites)) < 1e-6} { set sites [expr {round($sites)}] }
+    expr {[tcl::mathfunc::$direction $sites] * $::site_width}
 }
 foreach row [list [list $::north_banks $north_y] [list $::south_banks $south_y]] {
     lassign $row banks y
@@ -115,6 +136,20 @@ foreach row [list [list $::north_banks $north_y] [list $::south_banks $south_y]]
         [dict get $srams $bank] setPlacementStatus FIRM
         incr slot
     }
+}
+
+# a released field must come out where it was
+if {$fixed} {
+    foreach sram $::fixed_srams {
+        lassign $sram name x y orientation
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "floorplan: no SRAM $name" }
+        lassign [$inst getLocation] placed_x placed_y
+        if {$placed_x != [ord::microns_to_dbu $x] || $placed_y != [ord::microns_to_dbu $y] || [$inst getOrient] ne $orientation} {
+            error "floorplan: $name at [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y] [$inst getOrient], released at $x $y $orientation"
+        }
+    }
+    puts "floorplan: [llength $::fixed_srams] SRAMs where they were released"
 }
 
 # bands
@@ -165,9 +200,29 @@ set west {}
 foreach pattern $::west_ports { lappend west {*}[get_ports $pattern] }
 set east {}
 foreach pattern $::east_ports { lappend east {*}[get_ports $pattern] }
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers $::pin_layers -ver_layers M5 -corner_avoidance [expr {2 * $margin}] \
-    -exclude top:* -exclude bottom:*
+if {$fixed} {
+    # every port takes its released shape
+    set tech [[ord::get_db] getTech]
+    set placed 0
+    foreach pin $::fixed_pins {
+        lassign $pin name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: no port $name" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    if {$placed != [llength [$block getBTerms]]} {
+        error "floorplan: $placed released pins for [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $placed pins where they were released"
+} else {
+    set_io_pin_constraint -pin_names $west -region left:*
+    set_io_pin_constraint -pin_names $east -region right:*
+    place_pins -hor_layers $::pin_layers -ver_layers M5 -corner_avoidance [expr {2 * $margin}] \
+        -exclude top:* -exclude bottom:*
+}
 
 save_stage 1_floorplan

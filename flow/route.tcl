@@ -10,6 +10,7 @@ global_route -congestion_report_file [stage_file 7_route_congestion rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 unset_dont_use $::hold_cells
+port_hold_delay global_routing
 repair_timing -hold -hold_margin $::hold_margin
 
 # A delay cell on a long wire can exceed the slew limit. The buffers of that repair moved hold by up to

@@ -104,3 +104,38 @@ proc report_stages {file} {
     close $out
     unset_case_analysis [get_ports $::scan_enable_port]
 }
+
+# Hold delay for the input ports that a configuration lists in ::port_hold_ports goes on the net behind each
+# port's input buffer, ahead of any select that merges the port with a register, so that no hold cell
+# stands on the register-to-register branch of that select. Each round puts one delay cell
+# (::port_hold_cell) on every listed port whose worst hold slack is under ::port_hold_margin (ps), and
+# estimates the parasitics again in the stage's way (placement or global_routing).
+proc port_hold_delay {parasitics} {
+    if {![info exists ::port_hold_ports]} { return }
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 0} {$round < $::port_hold_rounds} {incr round} {
+        set inserted 0
+        foreach port [get_ports $::port_hold_ports] {
+            set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+            if {![llength $paths] || [[lindex $paths 0] slack] * 1e12 >= $::port_hold_margin} continue
+            set name [get_full_name $port]
+            set loads {}
+            foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            set buffer [[lindex $loads 0] getInst]
+            if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+                error "port hold: $name does not end on a single input buffer"
+            }
+            set net [[$buffer findITerm Y] getNet]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $::port_hold_cell \
+                -buffer_name port_hold -net_name port_hold
+            incr inserted
+        }
+        if {!$inserted} break
+        incr added $inserted
+        estimate_parasitics -$parasitics
+    }
+    puts "port hold: $added delay cells behind the input buffers of $::port_hold_ports"
+}
