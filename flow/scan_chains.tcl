@@ -85,6 +85,12 @@ proc stitch_chains {chains} {
             }
             set upstream [driver_of [$input getNet]]
             if {$upstream eq "" || ![string match {BUF*} [[[$upstream getInst] getMaster] getName]]} break
+
+            # A buffer whose output also feeds other cells serves the function as well, since repair may buffer
+            # the last flop's output for both its logic and the chain. The chain joins below it: moving that
+            # buffer's input to a new last flop once sent another register's value to reg_rdata[31].
+            set shared [$input getNet]
+            if {[llength [$shared getITerms]] + [llength [$shared getBTerms]] > 2} break
             set net [$input getNet]
         }
         if {[$input getNet] ne "NULL"} { $input disconnect }
