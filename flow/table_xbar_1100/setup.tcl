@@ -17,3 +17,11 @@ set ::port_hold_ports {key_valid* key_table* key_data*}
 set ::port_hold_cell HB2xp67_ASAP7_75t_R
 set ::port_hold_margin 10
 set ::port_hold_rounds 6
+
+# placement
+# Setup repair at 909 ps took the bin east of bank 4, where that bank's slice meets the key crossbar, to
+# 56.0 % of the room beside the keep-out (run grade-run2), while the padding after repair, which measures the
+# room beside the SRAMs alone, read it under 52 %. The cells of bins that are crowded only beside the keep-outs
+# are padded by four sites: on that layout the bin fell to 54.0 % and no other bin rose. Padding them by
+# two left it at 55.6 %; aiming global placement at 0.44 instead made a bin of hash cells 57.2 % (grade-run4).
+set ::pad_keepout_sites 4
