@@ -25,3 +25,5 @@ eco-run4,75fdfb7,8_final,19.78,0.00,11.75,0,0,26984.1,7379.7,48657,3027,204.2
 eco-final,32ce496,8_final,14.06,0.00,11.08,0,0,27127.4,7497.2,49371,3834,255.3
 flow6-final,d8aa145,8_final,47.30,0.00,10.32,0,0,27127.4,7445.9,48915,3381,228.1
 eco6-final,d8aa145,8_final,4.97,0.00,8.54,0,0,27127.4,7490.7,49346,3489,236.3
+flow6-gds,b54b579,8_final,47.30,0.00,10.32,0,0,27127.4,7445.9,48915,3381,228.1
+eco6-gds,b54b579,8_final,4.97,0.00,8.54,0,0,27127.4,7490.7,49346,3489,236.3
