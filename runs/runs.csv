@@ -27,3 +27,7 @@ flow6-final,d8aa145,8_final,47.30,0.00,10.32,0,0,27127.4,7445.9,48915,3381,228.1
 eco6-final,d8aa145,8_final,4.97,0.00,8.54,0,0,27127.4,7490.7,49346,3489,236.3
 flow6-gds,b54b579,8_final,47.30,0.00,10.32,0,0,27127.4,7445.9,48915,3381,228.1
 eco6-gds,b54b579,8_final,4.97,0.00,8.54,0,0,27127.4,7490.7,49346,3489,236.3
+grade-run1,039cd9f+,8_final,6.76,0.00,14.64,0,0,27127.4,,,,
+grade-run2,dc27a1e,8_final,17.29,0.00,13.33,0,0,27127.4,7405.6,48052,1441,88.4
+grade-run4,41adfcf+,8_final,17.63,0.00,12.00,0,0,27127.4,7433.0,48201,1799,108.0
+grade-final,b54b579,8_final,18.51,0.00,11.95,0,0,27127.4,7408.6,48139,1612,97.8
