@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, F6 came from the first placements, S1 and S2 came from a second review of the specification by the same rules, and L1 came from a review of the signed-off layout.
+The plan was reviewed before design work by readers who had only the requirements and the plan. One reader worked through ordinary operation, one through limits, errors and mode changes, and one through the budgets. Each row gives a failing case that the reader could show, the fix now in the specification, and the test or run that covers it. Rows R1 to R9 are the findings on the first plan, F1 to F5 were found while the plan was turned into the specification, F6 came from the first placements, S1 and S2 came from a second review of the specification by the same rules, L1 came from a review of the signed-off layout, and G1 to G5 came from a review of the plan for the 1.1 GHz grade.
 
 Bench tests are named as in the ``+test`` argument, which lists the tests of one run.
 
@@ -104,3 +104,28 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - The signed-off drop (1.12 % on VSS) held only while one of bank 0's M9 VSS straps lay under an assumed north pad, with the M9 offset set by hand. The die's 262.60 um is no multiple of the 25 um bump pitch, so 80 copies under one bump grid see the bumps at different places. With the bump map moved, the drop reached 3.81 % (run bumps-flow5).
      - M8 gets a strap on every rail, so that a bank that no pad of its row covers reaches the straps under nearby pads sideways, and the M9 offset is found by the grid script again. The drop is judged over one period of bump positions.
      - ``make check-bumps`` and the ECO's own ``check-eco-bumps``: fourteen power and drop runs with the bump map moved along and across the rows, including the two positions that leave the lone banks uncovered (runs bumps-flow6 and bumps-eco6)
+   * - G1
+     - serious
+     - The grade built under its own name still closes to 1000 ps after synthesis, because every later stage, the own checks and the bench's design file read release 1.0's constraints, period and kit files by fixed paths. Editing them in place moves release 1.0.
+     - The functional SDC, the crossing bound, the core period, the design file and the kit files (banned cells, layer RC, extraction rules) are make and Tcl variables whose defaults are release 1.0's, set for the grade in its own files (``flow/table_xbar_1100/config.mk``).
+     - A clean rebuild of release 1.0 before the grade's first run: identical synthesized, final and ECO netlists and DEFs, and the record check passing for both configurations (runs/grade-1.1.rst)
+   * - G2
+     - serious
+     - A die at 48 % of the grade's own synthesis exceeds 28,716 um2 as soon as synthesis grows by one site column (release 1.0's die is 0.5 um2 under it), and a faster clock and the bans make synthesis grow.
+     - The grade keeps release 1.0's die, core, pins and SRAM places, written from release 1.0's floorplan into its settings; its starting utilization must stay within 47.5 to 48.5 %, checked right after synthesis, and the speed comes from thresholds at the same footprint and the layout.
+     - ``make check-utilization-1100`` in CI (48.03 %), and the floorplan's own check that every SRAM lands where it was released
+   * - G3
+     - serious
+     - Port budgets given as 40 % and 45 % of 0.909 ns (364 and 409 ps) let the block pass while the chip's key and result paths, which the requirements give 400 and 450 ps, fail by up to 41 ps.
+     - The key and result budgets are 400 and 450 ps in absolute time at every grade; only the scan ports keep 40 % of the period.
+     - Sign-off's sdc and slack checks of the grade against its limits
+   * - G4
+     - serious
+     - The crossing and reset bound stayed at 1000 ps against a 909 ps core period; at 909 ps the register read path through the mapping table read has about 9 ps left before the late release's capacitance.
+     - The grade's constraints bound crossings and reset releases by 909 ps in both modes, and the plan names the path.
+     - Sign-off's sdc check (``max_delay_ns``) and slack checks of the grade
+   * - G5
+     - serious
+     - Useful skew on the capture registers for the worst path costs the capture-to-hash paths from the same registers, worsens the key input's hold, and breaks sign-off's 30 ps window for port registers.
+     - No useful skew; capture and output registers stay at the mean arrival. The key ports' hold delay goes behind their input buffers, ahead of the skid select, before hold repair.
+     - Sign-off's clock and port skew checks, hold at FF, and the project's clock insertion and skew check on the grade

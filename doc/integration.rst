@@ -6,7 +6,17 @@ Integration notes
 Views
 -----
 
-``make handoff`` writes the views of the frozen block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. ``make handoff-eco`` writes those of the ECO database under ``build/table_xbar_eco/handoff`` after its sign-off, with the parasitics of the late kit release's extraction rules. The chip takes the ECO's views once it builds with that release. The ECO keeps the outline, the pins and the SRAM places, so the LEF differs from the frozen one only in its obstructions. The views are not committed.
+``make handoff`` writes the views of the frozen block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. ``make handoff-eco`` writes those of the ECO database under ``build/table_xbar_eco/handoff`` after its sign-off, with the parasitics of the late kit release's extraction rules. ``make handoff-1100`` writes those of the 1.1 GHz grade under ``build/table_xbar_1100/handoff`` after ``make signoff-1100``, also with the late release's parasitics. The views are not committed.
+
+================================ ============================ ==========================================================
+Chip                             Views                        Library names
+================================ ============================ ==========================================================
+1.0 GHz, kit before the update   frozen block (``handoff``)   ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
+1.0 GHz, late kit release        ECO (``handoff-eco``)        ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
+1.1 GHz, late kit release        grade (``handoff-1100``)     ``table_xbar_1100_SS``, ``_TT``, ``_FF``
+================================ ============================ ==========================================================
+
+All three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal, since every layer is blocked over the die: the grade drops into a 1.0 GHz chip's floorplan unchanged. The cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The grade is built and timed on the late kit release alone, and its sign-off does not pass yet: one bench run is open (see the README).
 
 ============== ===================================================================================
 View           Content
@@ -34,7 +44,7 @@ VDD and VSS are fed over the block's M9 straps, which run north-south over the w
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and ``reg_clk`` at 125 MHz. They are asynchronous. Inside the block, only single control levels pass through two-flop synchronizers, and the register port's address and data cross as buses that are held stable while a synchronized level says they may be read:
+``clk`` runs at 1.0 GHz (1.1 GHz in the grade) and ``reg_clk`` at 125 MHz. They are asynchronous. Inside the block, only single control levels pass through two-flop synchronizers, and the register port's address and data cross as buses that are held stable while a synchronized level says they may be read:
 
 =============================== ================ ======================================================================================================================
 Signal                          Direction        How it crosses
@@ -47,7 +57,7 @@ core reset released             core to port     two-flop synchronizer in the re
 ``rst_n``, ``reg_rst_n``        into each domain asserted asynchronously, released through a reset synchronizer of the domain
 =============================== ================ ======================================================================================================================
 
-Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
+Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port, in both grades. The grade bounds its crossings by its own period, 909 ps. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
 
 Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. Later, either can be asserted alone for any length. A core reset disables every table and sets ``RESET_FLAG``. Software clears the flag, reloads the mapping and BANK_ROLE, and reads the flag again, repeating the reload while it is set.
 

@@ -216,3 +216,45 @@ SRAM timing  218 ps clock to data plus 10 % derate       typical view only, so e
 SLVT         at most 32 % of cells                       counted by the project's own script
 IR drop      3 % per rail                                M8 and M9 straps
 ============ =========================================== ================================================================
+
+1.1 GHz grade
+-------------
+
+The grade is the same RTL (frozen at commit 59f0453) and function, laid out again on the late kit release in release 1.0's die, pins and SRAM places, and signed off with the core clock at 909 ps. It is the configuration ``table_xbar_1100``: design file ``design_1100.json`` (which sets the bench's core clock to 0.909 ns), constraints ``constraints/table_xbar_1100.func.sdc`` and ``.shift.sdc`` (which set the core period and the crossing bound and then read the block's constraints), settings in ``flow/table_xbar_1100/`` on top of the block's, and its own build folder. Release 1.0 keeps building as it was released.
+
+============================= ==================================================================================
+Target                        Grade
+============================= ==================================================================================
+core clock                    909 ps at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5 % OCV
+register port, scan shift     125 MHz and 100 MHz, as in release 1.0
+port budgets                  400 ps on key inputs, 450 ps on results, 4 ns each way on the register port, 4 ns on every port in shift, all in absolute time; scan ports in func at 40 % of 909 ps (364 ps)
+crossings, reset releases     bounded by 909 ps in both modes
+rate, latency                 four lookups per cycle on disjoint banks (4.4 per ns), at most 9 cycles
+outline                       release 1.0's die of 262.60 x 109.35 um, pins and SRAM places; the synthesized cells and SRAMs at 48 % of the core (47.5 to 48.5 %), about 6,135 um2 of synthesized cells at most
+kit                           the late release from synthesis on: no banned cell anywhere, its layer RC in every estimate and its extraction rules in sign-off
+SLVT, drop, layers            as release 1.0: SLVT at most 32 % of cells, 3 % static drop per rail at the pins and over the bump shift study, signals on M1 to M7
+============================= ==================================================================================
+
+Where release 1.0 spends the period
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These come from release 1.0's sign-off at SS in func (runs flow6-final and eco6-final), and from the grade's first layout where they say so.
+
+- The worst path (+60.9 ps at 1,000 ps) runs 22 cells from ``u_scheduler.op_claim_bank_q[11]`` through the grant logic into ``gen_bus[2].u_capture.next_key_q[21]``. Its last two cells are hold cells (HB1xp67 and HB3xp67, 112 ps together) that repair placed at that register's D pin for the key input's hold, behind the skid select, so the grant path pays for the key port's hold.
+- The entry queue's count path from the same register is next (+61.8 ps), then the capture-to-hash paths (+62 to +64 ps).
+- The register read path from ``u_reg_bridge.hold_addr[4]`` through the mapping table read to ``u_reg_core.read_data_q[7]`` arrives at 879 ps, 9 ps under a 909 ps crossing bound before the late release's capacitance (design review row G4).
+- 90 % of the logic cells are RVT, 7 % LVT and 3 % SLVT. Several cells of the worst path are drive-1 SLVT, which the late release bans, and the ECO of release 1.0 on the late release reached 987 ps (+13.1 ps).
+- The clock tree is RVT. In the grade's first layout (run grade-run1) it reached the registers 360 to 430 ps after the clock port at SS, so the 5 % derates alone part launch and capture by about 40 ps on every path.
+- Hold at FF is +6.9 ps at the register port's scan input and +14.1 ps in the core.
+
+What each change buys
+^^^^^^^^^^^^^^^^^^^^^
+
+1. Synthesis at 909 ps on the late release, with the banned cells barred: the synthesizer chooses LVT where the period needs it, at the same footprints. It gives 3,068 LVT and 891 SLVT cells where release 1.0 had 1,872 and 1,165, and 6,007.8 um2 of synthesized cells, 9 um2 more than release 1.0; the utilization check after synthesis reads 48.03 %.
+2. The late release's layer RC in every estimate from the first placement on, so that repair sees the capacitance that sign-off extracts.
+3. The clock tree in LVT buffers of the same sizes: in the grade's layouts the registers' insertion fell from 360 to 430 ps (grade-run1) to 310 to 330 ps (grade-run2), which takes about 10 ps of derate off each path.
+4. The key ports' hold delay behind their input buffers, ahead of the skid select (design review row G5): 519 HB2xp67 cells, about 45 um2. The skid-select paths rose from 6.8 to 47.2 ps at global route.
+5. No useful skew. The capture and output registers stay at the mean arrival for the port budgets and the 30 ps port register window; the register read path and the capture-to-hash paths closed without it.
+6. Placement aims at a density of 0.44 instead of 0.46, and a second padding round measures the room beside the SRAMs as the floorplan check does, because setup repair at 909 ps took the bin east of bank 4 to 56.0 % at 0.46.
+
+No RTL change is needed: the grade's first layout met 909 ps at sign-off (grade-run1, +21.0 ps setup, +13.0 ps hold) before changes 3 to 6.

@@ -8,25 +8,28 @@ The picture shows the routed block of run flow6-final, drawn from its DEF and GD
 
 ## Targets and results
 
-Release 1.0 is the layout of commit a88440a: run flow6-final for the frozen block and run eco6-final for its kit-update ECO (`runs/flow6.rst`). Every figure below comes from the release run, `make signoff RELEASE=1` from a fresh clone of that commit, which judged both configurations with `signoff run --release` (`runs/release-1.0.rst`).
+Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final of commit b54b579 (`runs/grade-1.1.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`); the grade's from the `--record` sign-off run of grade-final.
 
-| Target | Limit | Frozen block | ECO | Status |
-|---|---|---|---|---|
-| Size | about 48,000 cells and ten 256 x 64 SRAMs | 48,915 logic and register cells placed beside the ten SRAMs, taps, fill and decaps left out (40,402 synthesized) | 49,346 cells placed | met |
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns | setup WNS +60.9 ps (func), +99.7 ps (shift), TNS 0 | setup WNS +13.1 ps (func), +112.5 ps (shift), TNS 0, at 10 % more M1 to M5 capacitance | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +6.9 ps | hold WNS +8.4 ps | met |
-| Port budgets | 400 ps in, 450 ps out, 4 ns register port | sign-off sdc and slack checks pass, port skew 7.6 ps | sdc and slack checks pass, port skew 7.4 ps | met |
-| Lookup latency without contention | at most 9 cycles | 8 cycles (bench figure latency_cycles) | same netlist function | met |
-| Lookup rate on disjoint banks | 4 per ns | 4.0 per ns (bench figure lookups_per_ns) | same netlist function | met |
-| Outline | 2.4:1 at 48 % starting utilization | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | met |
-| SLVT share of cells | at most 32 % | 3.1 % | 1.5 % | met |
-| Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | met |
-| Static IR drop with the bump map anywhere over the block | 3 % | 2.37 % (VDD, map moved 37.5 um along the rows), every one of 14 positions under 3 % (run bumps-flow6) | 2.38 % (run bumps-eco6) | met |
-| Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | met |
-| Kit update: banned cells | none | 1,001: 810 drive-1 SLVT logic cells, 183 drive-1 SLVT decaps and 9 three-group AOI and OAI cells (one cell is both) | 0 | met |
-| Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | met |
+| Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | Status |
+|---|---|---|---|---|---|
+| Size | about 48,000 cells and ten 256 x 64 SRAMs | 48,915 logic and register cells placed beside the ten SRAMs, taps, fill and decaps left out (40,402 synthesized) | 49,346 cells placed | 48,139 cells placed (40,602 synthesized) | met |
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns; 0.909 ns for the grade | setup WNS +60.9 ps (func), +99.7 ps (shift), TNS 0 | setup WNS +13.1 ps (func), +112.5 ps (shift), TNS 0, at 10 % more M1 to M5 capacitance | setup WNS +31.0 ps (func), +65.2 ps (shift), TNS 0, on the late release | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +6.9 ps | hold WNS +8.4 ps | hold WNS +11.0 ps | met |
+| Port budgets | 400 ps in, 450 ps out, 4 ns register port; crossings within one core period | sign-off sdc and slack checks pass, port skew 7.6 ps | sdc and slack checks pass, port skew 7.4 ps | sdc and slack checks pass; crossings bounded by 909 ps, register read path +65.2 ps | met |
+| Lookup latency without contention | at most 9 cycles | 8 cycles (bench figure latency_cycles) | same netlist function | 8 cycles | met |
+| Lookup rate on disjoint banks | 4 per ns; 4.4 for the grade | 4.0 per ns (bench figure lookups_per_ns) | same netlist function | 4.4 per ns | met |
+| Outline | 2.4:1 at 48 % starting utilization; the grade in release 1.0's die | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | same die, pins and SRAM places (LEF byte-equal), 48.03 % | met |
+| SLVT share of cells | at most 32 %, no drive-1 SLVT on the late release | 3.1 % | 1.5 % | 1.2 %, no banned cell | met |
+| Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | sign-off ir check passes | met |
+| Static IR drop with the bump map anywhere over the block | 3 % | 2.37 % (VDD, map moved 37.5 um along the rows), every one of 14 positions under 3 % (run bumps-flow6) | 2.38 % (run bumps-eco6) | see the integration notes (run bumps-grade) | met for 1.0 |
+| Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | clocks check passes | met |
+| Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | met |
+| Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | met |
+| Testbench at the grade's clock | every run passes | 12 of 12 runs | 12 of 12 | 11 of 12: the entry run at a 1.3 ns register clock misses the bench's acknowledge bound by 0.16 ns, with the RTL inside the specification | open |
 
-Release 1.0 is **signed off**: the release run gave `SIGNOFF PASS table_xbar: 29 passed` (frozen, antenna, rebuilt, levels and faults not applicable) and `SIGNOFF PASS table_xbar_eco: 30 passed` (antenna, rebuilt, levels and faults not applicable), each under `--release` and with its record check passing. The command's own bump shift studies were stopped for time and run again by their own targets in the same clone (`runs/release-1.0.rst`). The project's own checks passed on both layouts: utilization, density (densest bin 54.8 %), scan chains, scan shift simulation, SLVT share, clock insertion and skew at registers and SRAMs, and the bump shift study, and for the ECO also banned and changed cells, moved macros and pins and the new extraction rules. Routed, the frozen block has 7,446 um2 of cell area (3,381 of the cells hold cells, 228 um2) and draws 68.8 mW in the workload. Paths and power that involve the SRAMs are estimates, because the SRAM has a typical timing view only. The hand-off views of both were built from the release run and read as a chip team would, and written again with every layer blocked over the die and the die's area in the timing views after that reading (`runs/handoff-1.0.rst`).
+Release 1.0 is **signed off**: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`.
+
+The 1.1 GHz grade is **not signed off**: `signoff run signoff/table_xbar_1100.toml` passes 24 checks and fails only on one bench run, `+test=entry +reg_period_ns=1.3`, which the checks bench, coverage, mutants and gatesim all stop at. A traced copy showed that the RTL meets every timing statement of the specification on that transfer, and that the locked bench's bound leaves out the register controller's wait for the previous acknowledge to fall, which the core's spare time hid at 1.0 GHz (`runs/grade-1.1.rst`). The run stays in the grade's bench list and in `signoff/pending`. Its timing, layout, power grid, DRC, LVS, equivalence and constraints pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only.
 
 ## Tools
 
@@ -36,7 +39,7 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage, mutants and the four-state reset check of the RTL, then synthesis through global placement with the placement and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off of the constraints |
+| `make ci` | the test command: testbench, coverage, mutants and the four-state reset check of the RTL, then synthesis through global placement with the placement and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the constraints, and the grade's utilization after synthesis |
 | `make gds` | the layout from synthesis to GDS, one database per stage under `build/table_xbar` |
 | `make signoff` | the layout from a clean checkout, then side by side the frozen block's whole sign-off run with the project's own checks (utilization, density, scan chains, scan shift simulation, SLVT share, clock insertion and skew at registers and SRAMs, and the bump shift study) and the ECO with its sign-off (`make signoff-eco`); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars |
 | `make eco` | the kit update (banned cells, layer RC and extraction rules written by `flow/kit_update.tcl`) and the ECO of the frozen database by `flow/eco.tcl`, under `build/table_xbar_eco` |
@@ -44,6 +47,9 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 | `make check-bumps` | the bump shift study alone: the drop with the bump map moved over the block, one power and drop run of sign-off for each of fourteen positions |
 | `make mutant-proof` | outside CI, the proof that the surviving control mutant changes no output, and that the same stuck-at in the first pass does (`runs/mutant_proof.rst`) |
 | `make handoff`, `make handoff-eco` | after the matching sign-off run, the hand-off views of the frozen block or of the ECO: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
+| `make gds-1100`, `make signoff-1100`, `make handoff-1100` | the same for the 1.1 GHz grade, under `build/table_xbar_1100` with its own design file, constraints and late-release kit files (`flow/table_xbar_1100/config.mk`); `make signoff-1100` runs the grade's sign-off and the project's own checks on it, `RECORD=1` and `RELEASE=1` as above |
+| `make check-utilization-1100` | in CI, the grade's synthesis and its starting utilization in release 1.0's core |
+| `make release-floorplan` | writes release 1.0's die, core, SRAM places and pins into the grade's settings from release 1.0's floorplan |
 
 Stages are redone when the content of their inputs changes. `build/` is a working folder and is never committed.
 
@@ -63,16 +69,18 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 ## Status
 
-The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`). An RTL change from here on needs a reason from a report, a review or a failing test.
+The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. An RTL change from here on needs a reason from a report, a review or a failing test.
 
-Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2 and L1), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns (100 % line and branch coverage, 30 of 30 mutants caught overall), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, and the hand-off views of both (`make handoff`, `make handoff-eco`).
+Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1 and G1 to G5), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns (100 % line and branch coverage, 30 of 30 mutants caught overall at 1.0 GHz), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, and for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps and hand-off views.
 
 Open:
 
+- the 1.1 GHz grade's bench run `+test=entry +reg_period_ns=1.3` misses the bench's entry acknowledge bound (24 reg_clk cycles, 31.2 ns, against 31.04 ns) because the bound leaves out the register controller's wait for the previous transfer's acknowledge to fall; the RTL meets the specification on that transfer, the bench is locked and the RTL frozen, so the run is listed in `signoff/pending` with the checks that stop at it (coverage and mutants are not judged for the grade), and the grade is not signed off;
 - the control mutant `u_scheduler.lookup_late[0]` stuck at 0 in the second pass of the grant loop is caught by no test; `make mutant-proof` proves that it changes no output, and the mutant check's own proof of it finishes in some runs (20 of 20 in control logic) and not in others (19 of 20, as in the release run);
-- the densest bin at placement is 54.8 %, 0.2 point under the 55 % cap, at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
+- the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
 - the bump shift study covers one period of positions in steps of a quarter pitch along the rows and a quarter spacing across them, with two constructed worst cases, not every position;
 - the drop assumes the chip's bump map keeps each rail's pads every 50 um along rows about 55 um apart; a sparser map needs the study run again (integration notes);
-- the ECO's setup slack is 13.1 ps, the smallest margin of the release;
+- the 1.0 GHz ECO's setup slack is 13.1 ps, the smallest margin of release 1.0;
+- the grade's SDC view refers its port budgets to a register clocked up to 11 ps after the mean arrival on sign-off's parasitics (`runs/handoff-1.1.rst`);
 - results depend on the router's thread count (eight in `make`).
