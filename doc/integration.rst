@@ -39,7 +39,7 @@ The block must not be rotated, because its SRAM supply stripes and pins run on M
 Supply
 ------
 
-VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The LEF's supply pins lie on those straps under one assumed bump map (two rows at a quarter and three quarters of the block's height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads), but the grid does not depend on it. With the same map moved over the block along and across the rows, over one period in both directions, the block's own static drop stayed at most 2.37 % (2.38 % on the ECO database) per rail with each SRAM at 3 mW (run bumps-flow6, and bumps-eco6 for the ECO database). Copies may therefore sit anywhere under the chip's bump grid, as long as it keeps that kind of map: each rail's pads every 50 um along a row, rows about 55 um apart, and pads of at least 16 um over the M9 straps. A sparser map, or pads that reach only some of the straps, needs the study (``make check-bumps``) run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
+VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The LEF's supply pins lie on those straps under one assumed bump map (two rows at a quarter and three quarters of the block's height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads), but the grid does not depend on it. With the same map moved over the block along and across the rows, over one period in both directions, the block's own static drop stayed at most 2.37 % (2.38 % on the ECO database, 2.47 % on the 1.1 GHz grade, which draws more) per rail with each SRAM at 3 mW (run bumps-flow6, bumps-eco6 for the ECO database and bumps-grade for the grade). Copies may therefore sit anywhere under the chip's bump grid, as long as it keeps that kind of map: each rail's pads every 50 um along a row, rows about 55 um apart, and pads of at least 16 um over the M9 straps. A sparser map, or pads that reach only some of the straps, needs the study (``make check-bumps``) run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
 
 Clocks and resets
 -----------------

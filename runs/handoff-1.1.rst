@@ -7,7 +7,10 @@ The views were written by ``make handoff`` on the grade's layout grade-final (co
 kept outside the project (Python, KLayout's module for the GDS, and OpenSTA on the Liberty and on sign-off's
 own timing inputs), and set beside that sign-off run. The Liberty, netlist and SDC files were read in full; of
 the GDS its layer and cell tables, the top cell's placements and labels; of the SPEF files the headers, port
-lists and net counts. No view was rebuilt.
+lists and net counts. No view was rebuilt for the reading. ``make handoff-1100`` in the release clone
+(``runs/release-1.1.rst``) wrote the same views again: the Liberty, LEF, netlist and SDC files are byte-equal
+to those read here, the SPEF files differ only in their ``*DATE`` line, and the GDS has the same geometry
+(KLayout's layout comparison), its file differing only in its time stamps.
 
 LEF. The grade's LEF is byte-equal to release 1.0's, written by the same step from release 1.0's rebuilt
 layout: the same 1,706 signal pins and 59 supply pin shapes in the same places, ``SIZE 262.602 BY 109.35``,

@@ -8,7 +8,7 @@ The picture shows the routed block of run flow6-final, drawn from its DEF and GD
 
 ## Targets and results
 
-Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final of commit b54b579 (`runs/grade-1.1.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`); the grade's from the `--record` sign-off run of grade-final.
+Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release run of commit 357d1a3 repeated with every record check passing; the grade's come from that release run of commit 357d1a3, `make signoff-1100 RELEASE=1` in a fresh clone, whose layout and figures equal grade-final's record (`runs/release-1.1.rst`).
 
 | Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | Status |
 |---|---|---|---|---|---|
@@ -20,16 +20,16 @@ Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of com
 | Lookup rate on disjoint banks | 4 per ns; 4.4 for the grade | 4.0 per ns (bench figure lookups_per_ns) | same netlist function | 4.4 per ns | met |
 | Outline | 2.4:1 at 48 % starting utilization; the grade in release 1.0's die | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | same die, pins and SRAM places (LEF byte-equal), 48.03 % | met |
 | SLVT share of cells | at most 32 %, no drive-1 SLVT on the late release | 3.1 % | 1.5 % | 1.2 %, no banned cell | met |
-| Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | sign-off ir check passes | met |
-| Static IR drop with the bump map anywhere over the block | 3 % | 2.37 % (VDD, map moved 37.5 um along the rows), every one of 14 positions under 3 % (run bumps-flow6) | 2.38 % (run bumps-eco6) | see the integration notes (run bumps-grade) | met for 1.0 |
-| Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | clocks check passes | met |
+| Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | 1.94 % on the worse rail | met |
+| Static IR drop with the bump map anywhere over the block | 3 % | 2.37 % (VDD, map moved 37.5 um along the rows), every one of 14 positions under 3 % (run bumps-flow6) | 2.38 % (run bumps-eco6) | 2.47 % (VSS, map moved 14.14 um), every one of 14 positions under 3 % (run bumps-grade) | met |
+| Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | 33.5 ps | met |
 | Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | met |
 | Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | met |
 | Testbench at the grade's clock | every run passes | 12 of 12 runs | 12 of 12 | 11 of 12: the entry run at a 1.3 ns register clock misses the bench's acknowledge bound by 0.16 ns, with the RTL inside the specification | open |
 
-Release 1.0 is **signed off**: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`.
+Release 1.0 is **signed off**: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`); the release run of commit 357d1a3 gave the same verdicts (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`.
 
-The 1.1 GHz grade is **not signed off**: `signoff run signoff/table_xbar_1100.toml` passes 24 checks and fails only on one bench run, `+test=entry +reg_period_ns=1.3`, which the checks bench, coverage, mutants and gatesim all stop at. A traced copy showed that the RTL meets every timing statement of the specification on that transfer, and that the locked bench's bound leaves out the register controller's wait for the previous acknowledge to fall, which the core's spare time hid at 1.0 GHz (`runs/grade-1.1.rst`). The run stays in the grade's bench list and in `signoff/pending`. Its timing, layout, power grid, DRC, LVS, equivalence and constraints pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only.
+The 1.1 GHz grade is **not signed off**: its release run, `signoff run --release` on `signoff/table_xbar_1100.toml`, passes 25 checks, its record check among them, and fails only on one bench run, `+test=entry +reg_period_ns=1.3`, which the checks bench, coverage, mutants and gatesim all stop at. A traced copy showed that the RTL meets every timing statement of the specification on that transfer, and that the locked bench's bound leaves out the register controller's wait for the previous acknowledge to fall, which the core's spare time hid at 1.0 GHz (`runs/grade-1.1.rst`). The run stays in the grade's bench list and in `signoff/pending`. Its timing, layout, power grid, DRC, LVS, equivalence and constraints pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study). Both release commands ended on their own side by side in about two hours, `make signoff RELEASE=1` with exit 0 and `make signoff-1100 RELEASE=1` with exit 2 on the grade's verdict alone. Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only.
 
 ## Tools
 
