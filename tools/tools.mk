@@ -39,3 +39,7 @@ endef
 # $(call mutant_proof,MUTANT_DIR,EXPECT,TOP,CLOCKS,SDC,FILES), EXPECT equal or different
 mutant_proof = $(PIN) env EQUIV_LIBS="$(EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib" \
 	bash tools/mutant_proof.sh $(1) $(2) $(3) "$(4)" $(5) $(6)
+
+# the bench outside sign-off, from a random two-state start with the clock gate's cell model:
+# $(BENCH_SIMULATE) -f FILELIST PLUSARGS..
+BENCH_SIMULATE = $(PIN) $(SIMULATOR_TOOL) sim -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify --two-state=random:1 --top table_xbar_tb --seed 1
