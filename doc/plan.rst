@@ -138,6 +138,43 @@ The request level reaches the core through a two-flop synchronizer. The core act
 
 The core acknowledge falls at the first ``clk`` edge at which the synchronized request is low. A core reset does not clear it.
 
+Transfer time
+^^^^^^^^^^^^^
+
+This part adds up the statements above into the time of one register transfer, from ``reg_req`` rising to ``reg_ack`` rising. It states no new behavior. Tc is the core period and T the ``reg_clk`` period. "The k-th clk edge after" an event is the k-th rising edge of ``clk`` later than it, and likewise for ``reg_clk``. The counts assume that no synchronizer's first flop samples a level as it changes; in silicon such a flop may take the old value once more, which adds at most one period of the receiving clock to that crossing. The testbench's clocks never rise together.
+
+A level passed through a two-flop synchronizer is seen by the logic behind it at the third edge of the receiving clock after the level changes: 2 to 3 periods of that clock.
+
+A transfer whose ``reg_req`` is first sampled high at ``reg_clk`` edge R takes these steps.
+
+1. Wait in Idle. The controller starts the transfer, and the request level rises, at the first ``reg_clk`` edge S from R on at which:
+
+   - the previous transfer's core acknowledge is seen low. That transfer's request level fell at the edge A at which its ``reg_ack`` rose; the core acknowledge falls at the third clk edge after A, and the controller sees it low from the third ``reg_clk`` edge after that. S is therefore at least 2 Tc + 2 T and at most 3 Tc + 3 T after A. A requester that raises the next request as soon as it sees ``reg_ack`` low has it sampled at R = A + 2, and then waits 0 to floor(3 Tc / T) + 1 cycles in Idle: 3 cycles at Tc = 0.909 ns and T = 1.3 ns. A port that was idle long enough has no wait;
+   - the core reset level is not seen. If ``reg_clk`` edges F to L sampled the core's reset level high, L being the last edge before the clk edge at which the core's reset synchronizer releases, the controller sees it at edges F + 2 to L + 2 and starts at none of them;
+   - the register port is out of reset: from edge k + 2 when ``reg_rst_n`` rises between edges k - 1 and k.
+
+2. Request synchronizer. The core acts at clk edge P, the third clk edge after S (2 to 3 Tc), or at the first clk edge at which the core is out of reset, if that is later. The core acknowledge is low by then. No entry read of an earlier transfer awaits its data, unless a port reset cut that transfer off.
+
+3. Core. The core acknowledge rises at clk edge D:
+
+   - a register read or write that is not an entry operation: D = P (no wait);
+   - an entry write: D = p, the edge at which it is pushed. p = P if the queue has room at P. With four operations queued, the write is pushed at the SRAM edge of the fourth operation ahead, because an operation leaves the queue at the end of the grant cycle for its SRAM edge and there is room from that edge on;
+   - an entry read: pushed at p as an entry write is. Its first grant cycle is the one for SRAM edge g = p + 2, or for g = s' + 1 if the operation ahead of it has its SRAM edge s' later than p + 1. Its SRAM edge s is g to g + 19 (it loses at most 16 grant cycles, then claims its bank three edges ahead), and D = s + 1. With no operation ahead that is 3 to 22 core cycles after p; each operation ahead can add up to 20 core cycles, from its own SRAM edge.
+
+4. Acknowledge synchronizer. ``reg_ack`` rises, with ``reg_rdata``, at the third ``reg_clk`` edge after D (2 to 3 T).
+
+From S to ``reg_ack`` rising, with no operation queued ahead and the queue not full:
+
+=========================== ========================== ==========================
+Transfer                    Least                      Greatest
+=========================== ========================== ==========================
+register read or write      2 Tc + 2 T                 3 Tc + 3 T
+entry write                 2 Tc + 2 T                 3 Tc + 3 T
+entry read                  5 Tc + 2 T                 25 Tc + 3 T
+=========================== ========================== ==========================
+
+The wait in Idle of step 1 comes before, and ``reg_ack`` is a ``reg_clk`` edge, so each figure rounds up to a whole number of T from S. The testbench computes the least and greatest ``reg_ack`` edge of every transfer from that transfer's own clock edges, the previous transfer's ``reg_ack`` edge and the entry operations ahead of it, with each step's least and greatest value above, and fails a transfer acknowledged outside them. A transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, and an entry operation queued while the queue may hold an operation of such a transfer are not timed, because their time depends on where the reset fell; each run prints how many transfers it timed and how many it did not.
+
 Clocks, resets and modes
 ------------------------
 

@@ -36,7 +36,6 @@ package table_xbar_tb_pkg;
     bit write;
     bit [15:0] addr;
     bit [31:0] wdata;
-    bit timed;
   } port_request_t;
 
   function automatic bit [119:0] random_key();
@@ -100,12 +99,11 @@ package table_xbar_tb_pkg;
       entry_data = '0;
     endfunction
 
-    function void request(bit write, bit [15:0] addr, bit [31:0] wdata, bit timed = 1'b0);
+    function void request(bit write, bit [15:0] addr, bit [31:0] wdata);
       port_request_t r;
       r.write = write;
       r.addr = addr;
       r.wdata = wdata;
-      r.timed = timed;
       requests.push_back(r);
       issued++;
     endfunction
@@ -157,9 +155,9 @@ package table_xbar_tb_pkg;
       write(REG_ENTRY_CMD, $urandom);
     endfunction
 
-    function void entry_read(int bank, int row, bit timed = 1'b0);
+    function void entry_read(int bank, int row);
       set_entry_addr(bank, row);
-      request(1'b0, REG_RDATA_LO, '0, timed);
+      request(1'b0, REG_RDATA_LO, '0);
       read(REG_RDATA_HI);
     endfunction
 
@@ -489,8 +487,13 @@ module table_xbar_tb;
   end
 
   // the crossing is only deterministic while rising edges of the two clocks never meet
+  // reg_clk edges before each clk edge and clk edges before each reg_clk edge, for the transfer time check
+  longint reg_before_clk [$];
+  longint clk_before_reg [$];
+
   always @(posedge clk) begin
     clk_count++;
+    reg_before_clk.push_back(reg_count);
     clk_rise_at = $realtime;
     if (clk_rise_at == reg_rise_at) fail("clk and reg_clk rise together");
     if (clk_count > watchdog_cycles) fail("watchdog");
@@ -498,7 +501,9 @@ module table_xbar_tb;
 
   always @(posedge reg_clk) begin
     reg_count++;
+    clk_before_reg.push_back(clk_count);
     reg_rise_at = $realtime;
+    if (reg_rise_at == core_reset_at) core_reset_meets = 1'b1;
     if (clk_rise_at == reg_rise_at) fail("clk and reg_clk rise together");
   end
 
@@ -636,26 +641,168 @@ module table_xbar_tb;
   realtime port_free_at = -1.0;
   bit port_abort = 1'b0;
   bit [31:0] port_rdata = '0;
-  real entry_bound_ns = 0.0;
+
+  // Transfer time, added up as in the specification's section on it. Edges count from the start of the run, clk
+  // edge n and reg_clk edge r from 1. An edge that has not come yet counts as NOT_YET.
+  localparam longint NOT_YET = 64'h1000_0000_0000_0000;
+  // from an entry operation's first grant cycle, the grant cycle for SRAM edge g, to its latest SRAM edge
+  localparam int HEAD_WAIT = 19;
+  longint request_fell_at = 0;
+  bit request_fall_known = 1'b1;
+  int reset_events = 0;
+  realtime core_reset_at = -1.0;
+  bit core_reset_meets = 1'b0;
+  longint core_reset_reg = 0;
+  longint core_release_clk = 0;
+  longint reg_release_reg = 0;
+  longint op_least [$];
+  longint op_greatest [$];
+  bit ops_known = 1'b1;
+  int timed_transfers = 0;
+  int untimed_transfers = 0;
+
+  // reg_clk edges before a core reset, whether one meets it, and the clk edge at which its synchronizer releases
+  always @(negedge rst_n) begin
+    reset_events++;
+    core_reset_at = $realtime;
+    core_reset_meets = reg_rise_at == $realtime;
+    core_reset_reg = reg_count - longint'(core_reset_meets);
+    op_least.delete();
+    op_greatest.delete();
+  end
+  always @(posedge rst_n) core_release_clk = clk_count + 2;
+
+  // the first reg_clk edge at which the controller samples its inputs after a port reset
+  always @(negedge reg_rst_n) reset_events++;
+  always @(posedge reg_rst_n) reg_release_reg = reg_count + 3;
+
+  // the operation of a transfer that is not timed is unknown until the queue is seen empty
+  always @(negedge clk)
+    if (!ops_known && queue_quiet()) begin
+      op_least.delete();
+      op_greatest.delete();
+      ops_known = 1'b1;
+    end
+
+  // the k-th reg_clk edge after clk edge n, and the k-th clk edge after reg_clk edge r
+  function automatic longint reg_edge_after(longint n, int k);
+    if (n >= NOT_YET || n > clk_count) return NOT_YET;
+    if (n < 1) return longint'(k);
+    return reg_before_clk[n - 1] + k;
+  endfunction
+
+  function automatic longint clk_edge_after(longint r, int k);
+    if (r >= NOT_YET || r > reg_count) return NOT_YET;
+    if (r < 1) return longint'(k);
+    return clk_before_reg[r - 1] + k;
+  endfunction
+
+  function automatic longint latest(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // The controller sees the core reset level from two reg_clk edges after the first edge that samples it high to two
+  // edges after the last one, the last edge before the clk edge at which the reset synchronizer releases.
+  function automatic longint after_core_reset(longint start, longint first_high);
+    longint last_high;
+    last_high = reg_edge_after(core_release_clk, 0);
+    if (last_high >= first_high && start >= first_high + 2 && start <= last_high + 2) return last_high + 3;
+    return start;
+  endfunction
+
+  function automatic bit is_entry_write(port_request_t r);
+    return r.write && r.addr[15:2] == REG_ENTRY_CMD[15:2];
+  endfunction
+
+  function automatic bit is_entry_read(port_request_t r);
+    return !r.write && r.addr[15:2] == REG_RDATA_LO[15:2];
+  endfunction
+
+  // a transfer raised before reg_clk edge first and acknowledged at reg_clk edge acked
+  function automatic void check_transfer_time(port_request_t r, longint first, longint acked);
+    longint start;
+    longint act_least;
+    longint act_greatest;
+    longint push_least;
+    longint push_greatest;
+    longint grant_least;
+    longint grant_greatest;
+    longint data_least;
+    longint data_greatest;
+    longint least;
+    longint greatest;
+    string what;
+    int n;
+    // Idle: the request, the previous core acknowledge seen low, and the core reset not seen; a reg_clk edge that
+    // meets the core reset's assertion may sample it or not
+    start = latest(first, reg_release_reg);
+    if (request_fell_at > 0) start = latest(start, reg_edge_after(clk_edge_after(request_fell_at, 3), 3));
+    // the core acts at the third clk edge after the request level rises, out of reset
+    act_least = latest(clk_edge_after(after_core_reset(start, core_reset_reg + 1 + core_reset_meets), 3),
+                       core_release_clk + 1);
+    act_greatest = latest(clk_edge_after(after_core_reset(start, core_reset_reg + 1), 3), core_release_clk + 1);
+    data_least = act_least;
+    data_greatest = act_greatest;
+    if (is_entry_write(r) || is_entry_read(r)) begin
+      // operations that left the queue before the act edge change nothing
+      while (op_greatest.size() > 0 && op_greatest[0] <= act_least) begin
+        void'(op_least.pop_front());
+        void'(op_greatest.pop_front());
+      end
+      n = op_greatest.size();
+      // with four ahead, the push waits for the SRAM edge of the fourth operation ahead
+      push_least = n >= 4 ? latest(act_least, op_least[n - 4]) : act_least;
+      push_greatest = n >= 4 ? latest(act_greatest, op_greatest[n - 4]) : act_greatest;
+      // first grant cycle: the one for the push edge + 2, or the one after the SRAM edge of the operation ahead
+      grant_least = n >= 1 ? latest(push_least + 2, op_least[n - 1] + 1) : push_least + 2;
+      grant_greatest = n >= 1 ? latest(push_greatest + 2, op_greatest[n - 1] + 1) : push_greatest + 2;
+      op_least.push_back(grant_least);
+      op_greatest.push_back(grant_greatest + HEAD_WAIT);
+      data_least = is_entry_read(r) ? grant_least + 1 : push_least;
+      data_greatest = is_entry_read(r) ? grant_greatest + HEAD_WAIT + 1 : push_greatest;
+    end
+    // the register domain sees the core acknowledge at the third reg_clk edge after it rises
+    least = reg_edge_after(data_least, 3);
+    greatest = reg_edge_after(data_greatest, 3);
+    if (r.write) what = $sformatf("register write of %h", r.addr);
+    else what = $sformatf("register read of %h", r.addr);
+    if (acked < least)
+      fail($sformatf("%s acknowledged after %0d reg_clk cycles, before the specification's least of %s", what,
+                     acked - first + 1, least >= NOT_YET ? "edges still to come" : $sformatf("%0d", least - first + 1)));
+    if (acked > greatest)
+      fail($sformatf("%s acknowledged after %0d reg_clk cycles, past the specification's greatest of %0d", what,
+                     acked - first + 1, greatest - first + 1));
+  endfunction
 
   task automatic port_transfer(port_request_t r);
-    longint start;
-    int ahead;
+    longint first;
+    int resets;
+    bit quiet;
     if ($realtime != port_free_at) @(negedge reg_clk);
     while (reg_ack === 1'b1) @(negedge reg_clk);
     reg_req = 1'b1;
     reg_write = r.write;
     reg_addr = r.addr;
     reg_wdata = r.wdata;
-    start = reg_count;
-    ahead = model.queue.size();
+    first = reg_count + 1;
+    resets = reset_events;
+    quiet = rst_n === 1'b1 && reg_rst_n === 1'b1;
     do begin
       @(negedge reg_clk);
-      if (reg_count - start > 4000) fail($sformatf("no reg_ack for address %h", r.addr));
+      if (reg_count - first > 4000) fail($sformatf("no reg_ack for address %h", r.addr));
     end while (reg_ack !== 1'b1 && !port_abort);
-    // each operation ahead in the entry queue adds one head wait
-    if (r.timed && !port_abort && (reg_count - start) * reg_period_ns > entry_bound_ns + ahead * 21 * period_ns)
-      fail($sformatf("entry read acknowledged after %0d reg_clk cycles", reg_count - start));
+    // a transfer with a reset in it, the first after a port reset cut one off, and an entry operation behind
+    // one of those are not timed
+    if (!port_abort && quiet && resets == reset_events && request_fall_known &&
+        (ops_known || !(is_entry_write(r) || is_entry_read(r)))) begin
+      check_transfer_time(r, first, reg_count);
+      timed_transfers++;
+    end else begin
+      untimed_transfers++;
+      if (is_entry_write(r) || is_entry_read(r)) ops_known = 1'b0;
+    end
+    request_fell_at = reg_count;
+    request_fall_known = !port_abort;
     port_rdata = reg_rdata;
     reg_req = 1'b0;
     reg_write = 1'($urandom);
@@ -921,8 +1068,6 @@ module table_xbar_tb;
     mapping_t m;
     longint errors_before;
     bit [31:0] counters;
-    // request sync, head wait, read data, acknowledge sync and the controller's own edges
-    entry_bound_ns = (4 + 21 + 2) * period_ns + 5 * reg_period_ns;
     tables.set_roles(16'h0032);
     tables.program_table(9, one_way(0, 1, 64, 8'h00, 7'h15));
     m = table_shape(2, 1, 2, 128, 8'h00, 7'h16);
@@ -944,17 +1089,17 @@ module table_xbar_tb;
       tables.add_entries(9, 1);
       for (int k = 0; k < tables.keys[9].size(); k += 2) begin
         row = int'(row_of(tables.map[9], 0, tables.keys[9][k]));
-        tables.entry_read(0, row, 1'b1);
-        tables.entry_read(1, row, 1'b1);
+        tables.entry_read(0, row);
+        tables.entry_read(1, row);
       end
       row = int'(row_of(tables.map[9], 0, tables.keys[9][i]));
       tables.entry_write(1, row, {$urandom, $urandom});
-      tables.entry_read(1, row, 1'b1);
+      tables.entry_read(1, row);
       tables.entry_write(0, row, key_word(tables.map[9], 0, tables.keys[9][i]) ^ (i == 2 ? 64'h1 : 64'h0));
-      tables.entry_read(0, row, 1'b1);
+      tables.entry_read(0, row);
       row = int'(row_of(tables.map[10], 0, tables.keys[10][i]));
       tables.entry_write(4, row, {$urandom, $urandom});
-      tables.entry_read(4, row, 1'b1);
+      tables.entry_read(4, row);
       port_flush();
     end
 
@@ -1829,7 +1974,15 @@ module table_xbar_tb;
     port_free_at = -1.0;
     port_abort = 1'b0;
     port_rdata = '0;
-    entry_bound_ns = 0.0;
+    reg_before_clk.delete();
+    clk_before_reg.delete();
+    request_fell_at = 0;
+    request_fall_known = 1'b1;
+    op_least.delete();
+    op_greatest.delete();
+    ops_known = 1'b1;
+    timed_transfers = 0;
+    untimed_transfers = 0;
     saw_queue_full = 1'b0;
 
     // SRAM rows and registers without a reset keep what the last test wrote, in the block and in the model alike.
@@ -1864,6 +2017,8 @@ module table_xbar_tb;
     if (!queue_quiet()) fail("entry queue not empty at the end");
     $display("%s: %0d results, %0d hits, %0d with res_error, %0d late, %0d clk cycles", test_name, result_count,
              hit_results, error_results, late_results, clk_count);
+    $display("%s: %0d register transfers timed, %0d not timed", test_name, timed_transfers, untimed_transfers);
+    if (timed_transfers == 0) fail("no register transfer timed");
   endtask
 
   // +test takes a list of tests separated by commas, each run from power-up
