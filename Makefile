@@ -299,6 +299,15 @@ mutant-first-pass:
 	tclsh scripts/mutant_copy.tcl $(MUTANT_BUILD)/first_pass/rtl 0 0 $(SCHEDULER_RTL)
 	$(call mutant_proof,$(MUTANT_BUILD)/first_pass,different,xbar_scheduler,clk,$(FUNC_SDC),$(SCHEDULER_RTL))
 
+# bad inputs for the bench's transfer time check, outside CI: copies of the RTL and the model with one timing change
+# made alike in both, so that only that check can see it, each run through the bench's twelve runs at both core clocks
+TRANSFER_BUILD ?= build/transfer_time_proof
+TRANSFER_MUTANTS := core_ack_late controller_late ack_early head_late
+.PHONY: transfer-time-proof
+transfer-time-proof:
+	rm -rf $(TRANSFER_BUILD)
+	python3 scripts/transfer_time_proof.py $(TRANSFER_BUILD) "$(BENCH_SIMULATE)" $(TRANSFER_MUTANTS)
+
 # kit-update ECO of the frozen layout, into a folder of its own, with its own sign-off and checks
 ECO_START ?= $(BUILD)/8_final.odb
 ECO_BUILD ?= build/$(BLOCK)_eco
