@@ -144,9 +144,11 @@ handoff-eco: eco
 # the 1.1 GHz grade, a configuration of its own (flow/table_xbar_1100/), built and signed off by these targets
 # and never by the release 1.0 ones
 GRADE := table_xbar_1100
-.PHONY: gds-1100 signoff-1100 handoff-1100 check-utilization-1100
+.PHONY: gds-1100 picture-1100 signoff-1100 handoff-1100 check-utilization-1100
 gds-1100:
 	$(MAKE) --no-print-directory BLOCK=$(GRADE) gds
+picture-1100:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) picture
 signoff-1100:
 	$(MAKE) --no-print-directory BLOCK=$(GRADE) signoff-frozen
 handoff-1100:
