@@ -129,3 +129,28 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - Useful skew on the capture registers for the worst path costs the capture-to-hash paths from the same registers, worsens the key input's hold, and breaks sign-off's 30 ps window for port registers.
      - No useful skew; capture and output registers stay at the mean arrival. The key ports' hold delay goes behind their input buffers, ahead of the skid select, before hold repair.
      - Sign-off's clock and port skew checks, hold at FF, and the project's clock insertion and skew check on the grade
+   * - B1
+     - serious
+     - The bench's bound for an entry read, (27 + 21n) core periods and 5 reg_clk periods with n operations ahead, allows one reg_clk cycle for the register controller's wait in Idle until the previous transfer's synchronized core acknowledge is low, which the specification requires. Back to back that wait lasts up to floor(3 Tc / T) + 1 cycles, so at Tc = 0.909 ns and T = 1.3 ns a transfer that meets every statement of the specification (24 cycles) fails the bound. At 1.0 ns the too generous core terms hid it. The RTL meets the specification on that transfer; the fault is in the check.
+     - The specification states a whole register transfer's time as the sum of its stated steps, the controller's Idle wait included (the plan's section Transfer time). The bench checks every transfer against it, computed from the transfer's own clock edges and the previous transfer's acknowledge, with no term looser than the specification.
+     - The entry run at 1.3 ns passing at 0.909 ns and at 1.0 ns in both configurations' sign-off; ``make transfer-time-proof``: copies of the RTL and model whose controller starts one reg_clk cycle late or whose core acknowledge rises one clk cycle late fail the check at both clocks
+   * - B2
+     - serious
+     - The same bound is loose elsewhere: 4 core periods for the request synchronizer where 3 are the most, 2 for the read data where 1 is, and 21 per operation ahead where 20 is the most. A core side one cycle slower than the specification passes, at n >= 1 by many cycles.
+     - Each term is the specification's greatest value for its step, counted in edges of the transfer's own clocks, no more.
+     - As B1; in the entry run every entry read is acknowledged exactly at its greatest edge, with n = 0 and n = 1, so a slower core side fails it
+   * - B3
+     - serious
+     - n is taken from the model's queue when reg_req rises, with a flat allowance per operation, so a slow head of the queue is hidden whenever anything is queued.
+     - The bench keeps the least and greatest SRAM edge of every entry operation it has sent, from each one's own push edge and the operation ahead of it, and bounds a read's or a full queue's wait by those of the operations actually ahead when it is pushed.
+     - As B1; ``make transfer-time-proof``: a copy of the RTL and model whose queue head claims its bank after 17 lost grant cycles fails the check in the entry run at both clocks
+   * - B4
+     - serious
+     - Only the bound from above is checked, and only for the reads marked timed in one test: an acknowledge that comes too early, or a slow entry read in any other test, passes.
+     - A lower bound from the same steps' least values, and the check on every register transfer of every run, except those with a reset in them, which each run counts.
+     - Every bench run prints its timed and untimed transfers and fails with none timed; ``make transfer-time-proof``: a copy whose register domain sees the core acknowledge a reg_clk cycle early fails the lower bound in all twelve runs at both clocks
+   * - B5
+     - minor
+     - The run record's step table counts 20 core cycles from the push to the SRAM edge, where the specification's count from the push edge is 21; its rows add to 30.26 ns, not the 31.2 ns measured.
+     - The record's table is mended.
+     - runs/grade-1.1.rst, whose rows add to the 31.2 ns measured

@@ -149,8 +149,8 @@ A transfer whose ``reg_req`` is first sampled high at ``reg_clk`` edge R takes t
 
 1. Wait in Idle. The controller starts the transfer, and the request level rises, at the first ``reg_clk`` edge S from R on at which:
 
-   - the previous transfer's core acknowledge is seen low. That transfer's request level fell at the edge A at which its ``reg_ack`` rose; the core acknowledge falls at the third clk edge after A, and the controller sees it low from the third ``reg_clk`` edge after that. S is therefore at least 2 Tc + 2 T and at most 3 Tc + 3 T after A. A requester that raises the next request as soon as it sees ``reg_ack`` low has it sampled at R = A + 2, and then waits 0 to floor(3 Tc / T) + 1 cycles in Idle: 3 cycles at Tc = 0.909 ns and T = 1.3 ns. A port that was idle long enough has no wait;
-   - the core reset level is not seen. If ``reg_clk`` edges F to L sampled the core's reset level high, L being the last edge before the clk edge at which the core's reset synchronizer releases, the controller sees it at edges F + 2 to L + 2 and starts at none of them;
+   - the previous transfer's core acknowledge is seen low. That transfer's request level fell at the edge A at which its ``reg_ack`` rose; the core acknowledge falls at the third clk edge after A, and the controller sees it low from the third ``reg_clk`` edge after that. S is therefore more than 2 Tc + 2 T and at most 3 Tc + 3 T after A. A requester that raises the next request as soon as it sees ``reg_ack`` low has it sampled at R = A + 2, and then waits floor(2 Tc / T) + 1 to floor(3 Tc / T) + 1 cycles in Idle: 2 to 3 cycles at T = 1.3 ns with Tc = 0.909 ns or 1.0 ns. A port that was idle long enough has no wait;
+   - the core reset level is not seen. If ``reg_clk`` edges F to L sampled the core's reset level high, L being the last edge before the clk edge at which the core's reset synchronizer releases, the controller sees it at edges F + 2 to L + 2 and starts at none of them. An edge at the same instant as the reset's assertion may sample it or not;
    - the register port is out of reset: from edge k + 2 when ``reg_rst_n`` rises between edges k - 1 and k.
 
 2. Request synchronizer. The core acts at clk edge P, the third clk edge after S (2 to 3 Tc), or at the first clk edge at which the core is out of reset, if that is later. The core acknowledge is low by then. No entry read of an earlier transfer awaits its data, unless a port reset cut that transfer off.
@@ -166,14 +166,14 @@ A transfer whose ``reg_req`` is first sampled high at ``reg_clk`` edge R takes t
 From S to ``reg_ack`` rising, with no operation queued ahead and the queue not full:
 
 =========================== ========================== ==========================
-Transfer                    Least                      Greatest
+Transfer                    More than                  At most
 =========================== ========================== ==========================
 register read or write      2 Tc + 2 T                 3 Tc + 3 T
 entry write                 2 Tc + 2 T                 3 Tc + 3 T
 entry read                  5 Tc + 2 T                 25 Tc + 3 T
 =========================== ========================== ==========================
 
-The wait in Idle of step 1 comes before, and ``reg_ack`` is a ``reg_clk`` edge, so each figure rounds up to a whole number of T from S. The testbench computes the least and greatest ``reg_ack`` edge of every transfer from that transfer's own clock edges, the previous transfer's ``reg_ack`` edge and the entry operations ahead of it, with each step's least and greatest value above, and fails a transfer acknowledged outside them. A transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, and an entry operation queued while the queue may hold an operation of such a transfer are not timed, because their time depends on where the reset fell; each run prints how many transfers it timed and how many it did not.
+The wait in Idle of step 1 comes before. S and the edge at which ``reg_ack`` rises are both ``reg_clk`` edges, so the time between them is a whole number of T within these limits. The testbench computes the least and greatest ``reg_ack`` edge of every transfer from that transfer's own clock edges, the previous transfer's ``reg_ack`` edge and the entry operations ahead of it, with each step's least and greatest value above, and fails a transfer acknowledged outside them. A transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, and an entry operation queued while the queue may hold an operation of such a transfer are not timed, because their time depends on where the reset fell; each run prints how many transfers it timed and how many it did not.
 
 Clocks, resets and modes
 ------------------------

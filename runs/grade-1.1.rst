@@ -109,16 +109,20 @@ hold cell. The register read path from ``u_reg_bridge.hold_addr[6]`` to ``u_reg_
 +65.2 ps under the 909 ps crossing bound. The registers' clock arrives 278 to 322 ps after the port at SS and
 the SRAMs' 297 to 329 ps (51.4 ps of skew over both, against the project's bound of 90.9 ps).
 
-The entry run that the grade misses
+The entry run that the grade missed
 -----------------------------------
 
-``+test=entry +reg_period_ns=1.3`` stops at the grade's clock with ``BENCH FAIL entry: entry read
-acknowledged after 24 reg_clk cycles at 1907.400 ns``, on the RTL as well as on both netlists. It passes at
-1.0 ns. The bench allows an entry read ``(4 + 21 + 2)`` core periods and ``5`` reg_clk periods, plus 21
-core periods for each operation already queued; at 909 ps and 1.3 ns that is 31.04 ns.
+``+test=entry +reg_period_ns=1.3`` stopped at the grade's clock with ``BENCH FAIL entry: entry read
+acknowledged after 24 reg_clk cycles at 1907.400 ns``, on the RTL as well as on both netlists, with the
+bench of release 1.0. It passed at 1.0 ns. That bench allowed an entry read ``(4 + 21 + 2)`` core periods and
+``5`` reg_clk periods, plus 21 core periods for each operation already queued; at 909 ps and 1.3 ns that is
+31.04 ns.
 
 A copy of the bench built with a monitor of its own, outside the project, traced the 167th transfer of the
-run, a read of ENTRY_RDATA_LO of bank 1 with no operation queued ahead of it in the model or the RTL:
+run, a read of ENTRY_RDATA_LO of bank 1 with no operation queued ahead of it in the model or the RTL. The
+edges below were read again with the corrected bench's transfer time check, whose greatest edge for this
+transfer is the one measured. The bench's clock toggles every half period rounded to 1 ps, so its core
+period at the grade is 0.910 ns:
 
 ====================================================================== ================ ===============
 Step                                                                    Core cycles      reg_clk cycles
@@ -126,25 +130,25 @@ Step                                                                    Core cyc
 ``reg_req`` rises (bench, falling reg_clk edge) to the first edge                        0.5
 controller waits in Idle for the previous transfer's acknowledge                         3
 request synchronizer to the act edge, read pushed                       2.74
-head's first grant cycle to its SRAM edge (16 lost, aged claim)         20
+push edge to the SRAM edge (first grant cycle for push + 2, 16 lost,    21
+aged claim three edges ahead)
 SRAM edge to the read data and the core acknowledge                     1
 acknowledge synchronizer and ``reg_ack``                                                 2.68
 bench sees ``reg_ack`` (falling edge)                                                    0.5
 ====================================================================== ================ ===============
 
-That is 31.2 ns, 24 reg_clk cycles. Every step meets the specification's statements: the controller starts a
-transfer only with the synchronized core acknowledge low, the head wait is the specified maximum of 20 cycles,
-and the read data and acknowledge come at the edge after the SRAM edge. The specification gives no bound on
-a whole register transfer. The bench's ``5 * reg_period_ns`` leaves out the controller's wait for the previous
-transfer's acknowledge to fall (3 reg_clk cycles here). At 1.0 ns the same transfer took 32.5 ns against a
-33.5 ns bound, the core terms' spare 2.55 ns covering the register side's 1.55 ns excess; at 909 ps the core
-terms have 2.03 ns spare against 2.19 ns. An edge-level replay of the two clocks gives 24 cycles for 15 % of
-starting phases at 909 ps and 1.3 ns. The same run passes at reg_clk periods of 1.4, 1.5, 1.7 and 2.0 ns.
+That is 6.68 reg_clk cycles (8.68 ns) and 24.74 core cycles (22.51 ns), 31.2 ns or 24 reg_clk cycles, as
+measured. Every step is the specification's greatest value for it: the controller starts a transfer only with
+the synchronized core acknowledge low, the head claims its bank after 16 lost grant cycles, and the read data
+and acknowledge come at the edge after the SRAM edge. The old bound's ``5 * reg_period_ns`` left out the
+controller's wait for the previous transfer's acknowledge to fall (3 reg_clk cycles here). At 1.0 ns the same
+transfer took 32.5 ns against a 33.5 ns bound, the core terms' spare time covering the register side's excess;
+at 909 ps it no longer did.
 
-The bench is locked and the RTL frozen, so the run stays in the grade's design file as it is in release 1.0's,
-and is listed in ``signoff/pending`` with the three checks that stop at it: ``coverage`` and ``mutants``,
-which need every run to pass, and the two ``gatesim`` items of the same run. Coverage and mutants are
-therefore not judged for the grade; on the same RTL and bench they are 100 % and 30 of 30 in release 1.0.
+The specification now adds a register transfer's time up from its stated steps (the plan's section Transfer
+time), and the bench checks every transfer against the least and greatest edges computed from it
+(``runs/release-1.1.rst``). With that check the run passes at both core clocks, and the rows of
+``signoff/pending`` that listed it are gone.
 
 Sign-off of grade-final
 -----------------------
