@@ -16,7 +16,7 @@ Chip                             Views                        Library names
 1.1 GHz, late kit release        grade (``handoff-1100``)     ``table_xbar_1100_SS``, ``_TT``, ``_FF``
 ================================ ============================ ==========================================================
 
-All three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal, since every layer is blocked over the die: the grade drops into a 1.0 GHz chip's floorplan unchanged. The cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The grade is built and timed on the late kit release alone, and its sign-off does not pass yet: one bench run is open (see the README).
+All three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal, since every layer is blocked over the die: the grade drops into a 1.0 GHz chip's floorplan unchanged. The cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The grade is built and timed on the late kit release alone, and is signed off like release 1.0 (see the README).
 
 ============== ===================================================================================
 View           Content

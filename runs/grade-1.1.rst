@@ -52,17 +52,16 @@ Synthesis at 909 ps on the late kit release gave 40,612 cells and 6,007.8 um2 of
 more than release 1.0), 3,068 LVT and 891 SLVT cells against release 1.0's 1,872 and 1,165, and a utilization
 of 48.03 % in release 1.0's core. Its own estimate met 909 ps with 1 ps to spare.
 
-============ ========== ===================================================== ============ ============ ==========
-Run          Commit     Change                                                Global route Sign-off     Densest
-                                                                              setup / hold setup / hold bin
-============ ========== ===================================================== ============ ============ ==========
-grade-run1   039cd9f+   the grade's first layout: RVT tree, hold repair alone +6.8 / +14.6 +21.0 / +13.0 56.0 %
-grade-run2   dc27a1e    LVT clock tree, key ports' hold delay ahead of the    +17.3 / +13.3 +34.7 / +13.4 56.0 %
-                        skid select
-grade-run3   (stopped)  padding rounds of 4 and 6 sites                       not reached  not run      56.4 %
-grade-run4   41adfcf+   placement density 0.44 and a second padding round     +17.6 / +12.0 not run     57.2 %
-grade-final  b54b579    cells beside the keep-outs padded by 4 sites          +18.5 / +12.0 +31.0 / +11.0 54.5 %
-============ ========== ===================================================== ============ ============ ==========
+============ ========== ================================================================ ============= ============= ========
+Run          Commit     Change                                                           Global route  Sign-off      Densest
+                                                                                         setup / hold  setup / hold  bin
+============ ========== ================================================================ ============= ============= ========
+grade-run1   039cd9f+   the grade's first layout: RVT tree, hold repair alone            +6.8 / +14.6  +21.0 / +13.0 56.0 %
+grade-run2   dc27a1e    LVT clock tree, key ports' hold delay ahead of the skid select   +17.3 / +13.3 +34.7 / +13.4 56.0 %
+grade-run3   (stopped)  padding rounds of 4 and 6 sites                                  not reached   not run       56.4 %
+grade-run4   41adfcf+   placement density 0.44 and a second padding round                +17.6 / +12.0 not run       57.2 %
+grade-final  b54b579    cells beside the keep-outs padded by 4 sites                     +18.5 / +12.0 +31.0 / +11.0 54.5 %
+============ ========== ================================================================ ============= ============= ========
 
 Global-route figures are the router's own estimates at the late RC; sign-off extracts with the late release's
 rules. grade-run1 had ``--only slack,electrical``; the others whole runs. A commit with ``+`` had the settings

@@ -8,7 +8,7 @@ The picture shows the routed block of run flow6-final, drawn from its DEF and GD
 
 ## Targets and results
 
-Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release run of commit 357d1a3 repeated with every record check passing; the grade's come from that release run of commit 357d1a3, `make signoff-1100 RELEASE=1` in a fresh clone, whose layout and figures equal grade-final's record (`runs/release-1.1.rst`).
+Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release runs of commits 357d1a3 and f26286f repeated with every record check passing; the grade's come from the release run of commit f26286f, `make signoff-1100 RELEASE=1` in a fresh clone, whose layout and figures equal grade-final's record (`runs/release-1.1.rst`). Commit f26286f holds the bench whose register transfer time check follows the specification's section Transfer time; its release run passed every record check of all three configurations with that bench, so the figures below hold with it.
 
 | Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | Status |
 |---|---|---|---|---|---|
@@ -25,11 +25,17 @@ Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of com
 | Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | 33.5 ps | met |
 | Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | met |
 | Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | met |
-| Testbench at the grade's clock | every run passes | 12 of 12 runs | 12 of 12 | 11 of 12: the entry run at a 1.3 ns register clock misses the bench's acknowledge bound by 0.16 ns, with the RTL inside the specification | open |
+| Testbench at each grade's core clock | every run passes, every register transfer acknowledged within the specification's least and greatest time (plan, Transfer time) | 12 of 12 runs at 1.0 ns, 100 % line and branch coverage, 30 of 30 mutants caught | 12 of 12 runs on its netlists | 12 of 12 runs at 0.909 ns, 100 % line and branch coverage, 30 of 30 mutants caught | met |
 
-Release 1.0 is **signed off**: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`); the release run of commit 357d1a3 gave the same verdicts (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`.
+Release 1.0 is **signed off**: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`); the release runs of commits 357d1a3 and f26286f gave the same verdicts, the second with the corrected bench (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`.
 
-The 1.1 GHz grade is **not signed off**: its release run, `signoff run --release` on `signoff/table_xbar_1100.toml`, passes 25 checks, its record check among them, and fails only on one bench run, `+test=entry +reg_period_ns=1.3`, which the checks bench, coverage, mutants and gatesim all stop at. A traced copy showed that the RTL meets every timing statement of the specification on that transfer, and that the locked bench's bound leaves out the register controller's wait for the previous acknowledge to fall, which the core's spare time hid at 1.0 GHz (`runs/grade-1.1.rst`). The run stays in the grade's bench list and in `signoff/pending`. Its timing, layout, power grid, DRC, LVS, equivalence and constraints pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study). Both release commands ended on their own side by side in about two hours, `make signoff RELEASE=1` with exit 0 and `make signoff-1100 RELEASE=1` with exit 2 on the grade's verdict alone. Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only.
+The 1.1 GHz grade is **signed off**: its release run gave `SIGNOFF PASS table_xbar_1100: 29 passed` under `--release` with its record check passing, and every own check passed on its layout (`runs/release-1.1.rst`); `signoff run --record` on grade-final gave `SIGNOFF PASS table_xbar_1100: 28 passed` (the record check not applicable) and left every recorded figure as it was. The two release commands, `make signoff RELEASE=1` and `make signoff-1100 RELEASE=1`, ran side by side in a fresh clone and ended on their own with exit 0 after 112 and 108 minutes, their rebuilt layouts byte-equal to the recorded ones. Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only.
+
+![layout of the 1.1 GHz grade](doc/layout-1100.png)
+
+The grade's routed block of run grade-final, drawn the same way (`make picture-1100`): the same die, SRAM places and pins as release 1.0, with the units in the same bands.
+
+The bench of release 1.0 failed the grade on one run, `+test=entry +reg_period_ns=1.3`, whose entry acknowledge bound left out the register controller's wait for the previous acknowledge to fall and was loose elsewhere (design review rows B1 to B5). The specification now adds up a register transfer's time from its stated steps (plan, section Transfer time), and the bench checks every register transfer of every run against the least and greatest edge that those steps give, computed from the transfer's own clock edges; with it the run passes at both core clocks, and `make transfer-time-proof` shows the check failing, with its own message, on copies of the RTL and model whose controller starts a cycle late, whose core acknowledge rises a cycle late, whose register domain sees the acknowledge a cycle early, or whose queue head waits a grant cycle longer.
 
 ## Tools
 
@@ -46,8 +52,9 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 | `make signoff-eco` | the ECO's sign-off (`signoff/table_xbar_eco.toml`, the same limits with the new extraction rules and a frozen table) and its own checks (banned cells, changed cells, moved macros and pins, the new extraction rules, SLVT share, scan chains and shift, clock tree, bump shift study) |
 | `make check-bumps` | the bump shift study alone: the drop with the bump map moved over the block, one power and drop run of sign-off for each of fourteen positions |
 | `make mutant-proof` | outside CI, the proof that the surviving control mutant changes no output, and that the same stuck-at in the first pass does (`runs/mutant_proof.rst`) |
+| `make transfer-time-proof` | outside CI, the bench's twelve runs at 1.0 and 0.909 ns on the RTL and on four copies of the RTL and model with one register transfer timing change alike in both; the unchanged copy must pass every run and each changed copy must fail the transfer time check at both clocks (`runs/release-1.1.rst`) |
 | `make handoff`, `make handoff-eco` | after the matching sign-off run, the hand-off views of the frozen block or of the ECO: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
-| `make gds-1100`, `make signoff-1100`, `make handoff-1100` | the same for the 1.1 GHz grade, under `build/table_xbar_1100` with its own design file, constraints and late-release kit files (`flow/table_xbar_1100/config.mk`); `make signoff-1100` runs the grade's sign-off and the project's own checks on it, `RECORD=1` and `RELEASE=1` as above |
+| `make gds-1100`, `make picture-1100`, `make signoff-1100`, `make handoff-1100` | the same for the 1.1 GHz grade, under `build/table_xbar_1100` with its own design file, constraints and late-release kit files (`flow/table_xbar_1100/config.mk`); `make signoff-1100` runs the grade's sign-off and the project's own checks on it, `RECORD=1` and `RELEASE=1` as above |
 | `make check-utilization-1100` | in CI, the grade's synthesis and its starting utilization in release 1.0's core |
 | `make release-floorplan` | writes release 1.0's die, core, SRAM places and pins into the grade's settings from release 1.0's floorplan |
 
@@ -71,11 +78,10 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. An RTL change from here on needs a reason from a report, a review or a failing test.
 
-Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1 and G1 to G5), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns (100 % line and branch coverage, 30 of 30 mutants caught overall at 1.0 GHz), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, and for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps and hand-off views.
+Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5 and B1 to B5), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, and for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views.
 
 Open:
 
-- the 1.1 GHz grade's bench run `+test=entry +reg_period_ns=1.3` misses the bench's entry acknowledge bound (24 reg_clk cycles, 31.2 ns, against 31.04 ns) because the bound leaves out the register controller's wait for the previous transfer's acknowledge to fall; the RTL meets the specification on that transfer, the bench is locked and the RTL frozen, so the run is listed in `signoff/pending` with the checks that stop at it (coverage and mutants are not judged for the grade), and the grade is not signed off;
 - the control mutant `u_scheduler.lookup_late[0]` stuck at 0 in the second pass of the grant loop is caught by no test; `make mutant-proof` proves that it changes no output, and the mutant check's own proof of it finishes in some runs (20 of 20 in control logic) and not in others (19 of 20, as in the release run);
 - the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
@@ -83,4 +89,6 @@ Open:
 - the drop assumes the chip's bump map keeps each rail's pads every 50 um along rows about 55 um apart; a sparser map needs the study run again (integration notes);
 - the 1.0 GHz ECO's setup slack is 13.1 ps, the smallest margin of release 1.0;
 - the grade's SDC view refers its port budgets to a register clocked up to 11 ps after the mean arrival on sign-off's parasitics (`runs/handoff-1.1.rst`);
+- the transfer time check does not time a register transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, or an entry operation queued while the queue may hold an operation of such a transfer (56 of 6,884 transfers in release 1.0's bench runs and 52 of 7,247 in the grade's, all in the reset runs); each run prints its counts;
+- the bench toggles its clocks every half period rounded to 1 ps, so the grade's core clock runs at 0.910 ns in simulation, not 0.909 ns; the rate figure is counted in cycles and is not affected;
 - results depend on the router's thread count (eight in `make`).
