@@ -17,8 +17,8 @@ route_step = $(PIN) $(ROUTER_TOOL) -exit $(1)
 # $(call simulate,FILELIST,TOP,SEED)
 simulate = $(PIN) $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
-# four-state reset check of the RTL: $(call reset_xcheck,SEED)
-reset_xcheck = $(PIN) $(SIMULATOR_TOOL) sim -f scripts/reset_xcheck.f -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify --timescale 1ns/1ps --top reset_xcheck_tb --seed $(1)
+# four-state reset check of the RTL: $(call reset_xcheck,SEED,FILES,DEFINES)
+reset_xcheck = $(PIN) $(SIMULATOR_TOOL) sim $(2) $(addprefix -D ,$(3)) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify --timescale 1ns/1ps --top reset_xcheck_tb --seed $(1)
 
 # equivalence of a layout netlist with the RTL
 # The checker refuses links and inputs in its working folder, so it runs in the real build folder with the
