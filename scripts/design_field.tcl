@@ -1,5 +1,6 @@
 # tclsh scripts/design_field.tcl DESIGN_JSON KEY
-# KEY is a top-level key of design.json, or resets for the ports of reset and more_resets.
+# KEY is a top-level key of design.json, resets for the ports of reset and more_resets, or bench_defines for
+# the bench's defines (none when it has none).
 package require json
 lassign $argv path key
 set in [open $path]
@@ -11,6 +12,8 @@ if {$key eq "resets"} {
         foreach reset [dict get $design more_resets] { lappend ports [dict get $reset port] }
     }
     puts $ports
+} elseif {$key eq "bench_defines"} {
+    puts [expr {[dict exists $design bench defines] ? [dict get $design bench defines] : {}}]
 } else {
     puts [dict get $design $key]
 }

@@ -1,5 +1,13 @@
 `timescale 1ns / 1ps
 
+// the design file's top and bank count, the block's own unless the build names another
+`ifndef DUT_TOP
+`define DUT_TOP table_xbar
+`endif
+`ifndef DUT_BANKS
+`define DUT_BANKS 10
+`endif
+
 module reset_xcheck_tb;
   import table_xbar_model_pkg::*;
 
@@ -30,7 +38,7 @@ module reset_xcheck_tb;
   logic [31:0] reg_rdata;
   logic [16:0] scan_out;
 
-  table_xbar dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -201,7 +209,7 @@ module reset_xcheck_tb;
     // Every row of its key and action banks is written, because a row never written reads as X and would make
     // res_hit unknown. The filler words have the valid bit clear, so only the stored keys hit.
     read_known(16'h0000, value);
-    if (value !== 32'h5842000A) fail($sformatf("ID %h", value));
+    if (value !== (32'h58420000 | `DUT_BANKS)) fail($sformatf("ID %h", value));
     read_known(16'h0004, value);
     read_known(16'h0008, value);
     write(16'h0008, 32'h1);

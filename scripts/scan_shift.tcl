@@ -1,8 +1,9 @@
-# tclsh scripts/scan_shift.tcl NETLIST CHAIN_LOG OUT_DIR
+# tclsh scripts/scan_shift.tcl NETLIST CHAIN_LOG OUT_DIR TOP
 # Writes the file list of the scan shift simulation: the kit's combinational models and the project's
 # sequential ones in each threshold flavour, the SRAM model, the netlist and the testbench, with the chain
 # lengths that the layout check printed.
-lassign $argv netlist chain_log out
+lassign $argv netlist chain_log out top
+if {$top eq ""} { error "scan shift: no top module given" }
 set platform $env(PLATFORM_DIR)
 file mkdir $out
 
@@ -46,5 +47,5 @@ foreach flavour {R L SL} {
 }
 
 lappend files $platform/verilog/fakeram_256x64.v $netlist scripts/scan_shift_tb.sv
-spill $out/files.f "+incdir+$out\n[join $files \n]\n"
+spill $out/files.f "+incdir+$out\n+define+DUT_TOP=$top\n[join $files \n]\n"
 puts "scan shift: [llength $lengths] chains of [join $lengths { }] flops"

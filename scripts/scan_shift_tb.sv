@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the design file's top, the block's own unless the build names another
+`ifndef DUT_TOP
+`define DUT_TOP table_xbar
+`endif
+
 // Shifts random bits through every scan chain of the layout netlist with scan_en high, and checks that each
 // chain returns them after exactly its number of flops. Every SDFH stage inverts, so a chain of odd length
 // returns the complement.
@@ -23,7 +28,7 @@ module scan_shift_tb;
     logic [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
 
-    table_xbar dut (
+    `DUT_TOP dut (
         .clk(clk),
         .reg_clk(reg_clk),
         .rst_n(rst_n),
