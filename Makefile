@@ -13,6 +13,7 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/$(BLOCK)
 FUNC_SDC ?= constraints/$(BLOCK).func.sdc
 SHIFT_SDC ?= constraints/$(BLOCK).shift.sdc
+COMMON_SDC ?= constraints/$(TOP).common.sdc
 BASE_SETTINGS ?=
 
 # kit files: the platform's cells with none banned, its layer RC for estimates and its extraction rules,
@@ -40,14 +41,14 @@ export THREADS
 TOP := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) top)
 RTL := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) files)
 RESETS := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) resets)
-SDC := constraints/$(TOP).common.sdc $(sort constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(FUNC_SDC) $(SHIFT_SDC))
+SDC := $(COMMON_SDC) $(sort constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(FUNC_SDC) $(SHIFT_SDC))
 SETTINGS := flow/setup.tcl $(wildcard flow/$(BLOCK)/*.tcl) $(BASE_SETTINGS) $(KIT_FILES)
 STAMPS := $(BUILD)/stamps
 ROUTER_ENV := BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	LAYER_RC=$(LAYER_RC) BANNED_CELLS=$(BANNED_CELLS)
 
 .PHONY: all synth floorplan power-grid scan-swap global-place place cts route gds picture handoff handoff-eco \
-	ci ci-layout ci-rtl bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
+	ci ci-layout ci-rtl ci-rtl-8bank bench reset-xcheck ci-flow equivalence early check-floorplan check-ci clean-flow FORCE \
 	signoff signoff-frozen check-own check-bumps check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree
 all: gds
 
@@ -187,21 +188,27 @@ BENCH_OUT ?= build/signoff/$(BLOCK).bench
 bench:
 	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
+# the design file's RTL and top, with the SRAM model, the reference model and the check's own bench
+RESET_XCHECK_FILES := $(RTL) tb/fakeram_256x64.sv model/table_xbar_model.sv scripts/reset_xcheck_tb.sv
+BENCH_DEFINES := $(shell tclsh scripts/design_field.tcl $(DESIGN_JSON) bench_defines)
 reset-xcheck:
 	@mkdir -p $(BUILD)
-	$(call reset_xcheck,1) > $(BUILD)/reset_xcheck.log 2>&1; status=$$?; tail -2 $(BUILD)/reset_xcheck.log; \
+	$(call reset_xcheck,1,$(RESET_XCHECK_FILES),$(BENCH_DEFINES)) > $(BUILD)/reset_xcheck.log 2>&1; status=$$?; tail -2 $(BUILD)/reset_xcheck.log; \
 	test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(BUILD)/reset_xcheck.log
 
-# the checks after global placement run side by side, and beside the RTL checks and the grade's utilization
-# after synthesis, to keep CI near twenty minutes
+# the checks after global placement run side by side, and beside the RTL checks of both sizes and the
+# utilization after synthesis of the grade and the derivative, to keep CI near twenty minutes
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-layout ci-rtl check-utilization-1100
+	$(MAKE) --no-print-directory -j 5 ci-layout ci-rtl ci-rtl-8bank check-utilization-1100 check-utilization-8bank
 
 ci-layout: $(BUILD)/4_global_place.odb
 	$(MAKE) --no-print-directory -j 3 ci-flow equivalence early
 
 ci-rtl:
 	$(MAKE) --no-print-directory -k bench reset-xcheck
+
+ci-rtl-8bank:
+	$(MAKE) --no-print-directory -k BLOCK=table_xbar_8bank bench reset-xcheck
 
 # sign-off of the finished layout, then the project's own checks of what sign-off does not measure
 # RECORD=1 writes the run's figures to runs/signoff.csv, against which later runs are compared. RELEASE=1 judges
@@ -252,7 +259,7 @@ check-slvt: $(BUILD)/8_final.odb
 
 # shifts through every chain of the final netlist, with the lengths that check-chains counted
 check-scan-shift: check-chains
-	tclsh scripts/scan_shift.tcl $(BUILD)/8_final.v $(BUILD)/check_chains.log $(BUILD)/scan_shift
+	tclsh scripts/scan_shift.tcl $(BUILD)/8_final.v $(BUILD)/check_chains.log $(BUILD)/scan_shift $(TOP)
 	$(call simulate,$(BUILD)/scan_shift/files.f,scan_shift_tb,1) > $(BUILD)/scan_shift/log.txt 2>&1; \
 	status=$$?; grep "^scan:\|rror" $(BUILD)/scan_shift/log.txt | tail -20; \
 	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(BUILD)/check_chains.log) passed, 0 failed" $(BUILD)/scan_shift/log.txt
@@ -374,10 +381,29 @@ check-eco-clock-tree: $(ECO_BUILD)/8_final.odb
 	$(call eco_check,scripts/check_clock_tree.tcl,$(ECO_BUILD)/check_clock_tree.log)
 
 check-eco-scan-shift: check-eco-chains
-	tclsh scripts/scan_shift.tcl $(ECO_BUILD)/8_final.v $(ECO_BUILD)/check_chains.log $(ECO_BUILD)/scan_shift
+	tclsh scripts/scan_shift.tcl $(ECO_BUILD)/8_final.v $(ECO_BUILD)/check_chains.log $(ECO_BUILD)/scan_shift $(TOP)
 	$(call simulate,$(ECO_BUILD)/scan_shift/files.f,scan_shift_tb,1) > $(ECO_BUILD)/scan_shift/log.txt 2>&1; \
 	status=$$?; grep "^scan:\|rror" $(ECO_BUILD)/scan_shift/log.txt | tail -20; \
 	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(ECO_BUILD)/check_chains.log) passed, 0 failed" $(ECO_BUILD)/scan_shift/log.txt
 
 check-eco-bumps: $(ECO_BUILD)/8_final.gds
 	$(call bump_study,$(ECO_BUILD),signoff/$(BLOCK)_eco.toml,$(ECO_BUILD)/bump_shift,-D build=$(BUILD) -D eco=$(ECO_BUILD))
+
+# the eight-bank derivative, a configuration of its own (flow/table_xbar_8bank/), built and signed off by these
+# targets
+DERIVATIVE := table_xbar_8bank
+.PHONY: gds-8bank picture-8bank signoff-8bank handoff-8bank check-utilization-8bank bench-8bank reset-xcheck-8bank
+gds-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) gds
+picture-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) picture
+signoff-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) signoff-frozen
+handoff-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) handoff
+check-utilization-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) check-utilization
+bench-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) bench
+reset-xcheck-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) reset-xcheck

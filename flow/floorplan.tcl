@@ -156,7 +156,14 @@ if {$fixed} {
 # The units of the settings join a band for global placement. The placer closes a band to all other cells,
 # so bank slices, key crossbar and top-level logic take the channels of the field. The bands are lifted
 # after global placement, so that the clock tree and repairs may use any free site.
-set field_end [expr {$field_x + 2 * $pair_pitch + $sram_width + $::pin_channel}]
+# A row of an odd number of banks ends on a lone bank whose channel opens into the east band.
+set slots [expr {max([llength $::north_banks], [llength $::south_banks])}]
+set pairs [expr {$slots / 2}]
+if {$slots % 2} {
+    set field_end [expr {$field_x + $pairs * $pair_pitch + $sram_width + $::pin_channel}]
+} else {
+    set field_end [expr {$field_x + $pairs * $pair_pitch - $::sram_gap}]
+}
 set middle_y0 [expr {$south_y + $sram_height + $::sram_halo}]
 set middle_y1 [expr {$north_y - $::sram_halo}]
 set core_x1 [expr {$margin + $core_width}]
@@ -223,6 +230,37 @@ if {$fixed} {
     set_io_pin_constraint -pin_names $east -region right:*
     place_pins -hor_layers $::pin_layers -ver_layers M5 -corner_avoidance [expr {2 * $margin}] \
         -exclude top:* -exclude bottom:*
+}
+
+# A configuration that sets ::west_even_pitch keeps the placer's order of the west ports but spaces them evenly
+# over the whole edge, alternating M4 and M6 on their tracks, so that their input cells spread along it too.
+if {!$fixed && [info exists ::west_even_pitch] && $::west_even_pitch} {
+    set order {}
+    set sizes {}
+    foreach name [lsort -unique [lmap port $west { get_full_name $port }]] {
+        set bterm [$block findBTerm $name]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        lappend order [list [$box yCenter] [$bterm getName]]
+        dict set sizes [[$box getTechLayer] getName] [list [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
+    }
+    set order [lsort -integer -index 0 $order]
+    set low [expr {2 * $margin}]
+    set high [expr {$die_height - 2 * $margin}]
+    set tracks {M4 {0.012 0.048} M6 {0.016 0.064}}
+    set count [llength $order]
+    set index 0
+    foreach entry $order {
+        lassign $entry center name
+        set layer [lindex {M4 M6} [expr {$index % 2}]]
+        lassign [dict get $tracks $layer] offset pitch
+        set target [expr {$low + ($index + 0.5) * ($high - $low) / $count}]
+        set y [expr {$offset + round(($target - $offset) / $pitch) * $pitch}]
+        place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [dict get $sizes $layer] \
+            -force_to_die_boundary
+        incr index
+    }
+    puts [format "floorplan: %d west ports at a %.3f um pitch from %.2f to %.2f um" $count \
+        [expr {($high - $low) / $count}] $low $high]
 }
 
 save_stage 1_floorplan

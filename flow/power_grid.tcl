@@ -165,11 +165,19 @@ foreach span $spans {
 puts "power grid: $straps M8 straps on the rails, $sram_straps over the SRAMs"
 
 # M9 pins under the bumps
-# The block is fed over M9 pins where the chip's supply bumps land: two rows at a quarter and three quarters
-# of the height, with VDD and VSS alternating along each row and the rows staggered. Each bump's pad becomes
-# a pin shape on every M9 strap of its net below it.
+# The block is fed over M9 pins where the chip's supply bumps land, with VDD and VSS alternating along each
+# row and the rows staggered. Each bump's pad becomes a pin shape on every M9 strap of its net below it. The
+# rows lie at a quarter and three quarters of the height, unless the settings give the chip map's row spacing
+# (::bump_row_spacing), which draws every row of that map whose pad lies inside the die.
 set m9 [[ord::get_db_tech] findLayer M9]
 set die [$block getDieArea]
+set bump_rows {0 1}
+if {[info exists ::bump_row_spacing]} {
+    set bump_rows {}
+    for {set row 0} {$::bump_row_spacing * (1 + 2 * $row) / 2 + $::bump_pad / 2 <= [ord::dbu_to_microns [$die dy]]} {incr row} {
+        lappend bump_rows $row
+    }
+}
 set pins 0
 foreach net_name {VSS VDD} type {GROUND POWER} first_strap [list $best [expr {$best + $::m9_pitch / 2}]] {
     set bterm [odb::dbBTerm_create [$block findNet $net_name] $net_name]
@@ -177,8 +185,12 @@ foreach net_name {VSS VDD} type {GROUND POWER} first_strap [list $best [expr {$b
     $bterm setIoType INOUT
     $bterm setSpecial
     set bpin [odb::dbBPin_create $bterm]
-    foreach row {0 1} {
-        set y [expr {[ord::dbu_to_microns [$die dy]] * (1 + 2 * $row) / 4}]
+    foreach row $bump_rows {
+        if {[info exists ::bump_row_spacing]} {
+            set y [expr {$::bump_row_spacing * (1 + 2 * $row) / 2}]
+        } else {
+            set y [expr {[ord::dbu_to_microns [$die dy]] * (1 + 2 * $row) / 4}]
+        }
         for {set bump 1} {$bump * $::bump_pitch + $::bump_pad / 2 < [ord::dbu_to_microns [$die dx]]} {incr bump} {
             if {($bump + $row) % 2 != ($net_name eq "VDD" ? 1 : 0)} continue
             set x [expr {$bump * $::bump_pitch}]
