@@ -155,7 +155,8 @@ if {$fixed} {
 # bands
 # The units of the settings join a band for global placement. The placer closes a band to all other cells,
 # so bank slices, key crossbar and top-level logic take the channels of the field. The bands are lifted
-# after global placement, so that the clock tree and repairs may use any free site.
+# after global placement, so that the clock tree and repairs may use any free site. A band with no units is
+# left open to every cell.
 # A row of an odd number of banks ends on a lone bank whose channel opens into the east band.
 set slots [expr {max([llength $::north_banks], [llength $::south_banks])}]
 set pairs [expr {$slots / 2}]
@@ -174,6 +175,7 @@ set bands [dict create \
     east [list $::east_units [list $field_end $margin $core_x1 $core_y1]]]
 dict for {band definition} $bands {
     lassign $definition patterns boxes
+    if {![llength $patterns]} continue
     set region [odb::dbRegion_create $block $band]
     set area 0.0
     foreach {x0 y0 x1 y1} $boxes {
