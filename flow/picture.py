@@ -74,7 +74,8 @@ text_layer = picture.layer(70, 0)
 die_layer = picture.layer(80, 0)
 
 # cells by unit, merged so that the view draws few shapes
-patterns = [re.compile(pattern) for _, pattern, _ in units[:-1]]
+# the derivative's top holds the block as u_xbar
+patterns = [re.compile(rf"(?:u_xbar\.)?(?:{pattern})") for _, pattern, _ in units[:-1]]
 regions = [db.Region() for _ in units]
 srams = []
 for name, master, x, y, orient in components:
