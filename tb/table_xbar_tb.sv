@@ -1,7 +1,18 @@
 `timescale 1ns / 1ps
 
+// top under test and its bank count
+`ifndef DUT_TOP
+`define DUT_TOP table_xbar
+`endif
+`ifndef DUT_BANKS
+`define DUT_BANKS 10
+`endif
+
 package table_xbar_tb_pkg;
   import table_xbar_model_pkg::*;
+
+  localparam int BANKS = `DUT_BANKS;
+  localparam bit [15:0] BANK_MASK = 16'((1 << BANKS) - 1);
 
   string test_name = "workload";
 
@@ -118,12 +129,12 @@ package table_xbar_tb_pkg;
 
     // bits above the banks carry junk, which the block must ignore
     function void set_roles(bit [15:0] action_banks);
-      write(REG_BANK_ROLE, ($urandom << 10) | 32'(action_banks[9:0]));
-      roles = action_banks & 16'h03FF;
+      write(REG_BANK_ROLE, ($urandom << BANKS) | 32'(action_banks & BANK_MASK));
+      roles = action_banks & BANK_MASK;
     endfunction
 
     function bit legal(int t);
-      return is_legal(map[t], 10, roles);
+      return is_legal(map[t], BANKS, roles);
     endfunction
 
     function void clear_flag();
@@ -252,7 +263,7 @@ package table_xbar_tb_pkg;
     function void role_banks(output int key_list [$], output int action_list [$]);
       key_list.delete();
       action_list.delete();
-      for (int bank = 0; bank < 10; bank++)
+      for (int bank = 0; bank < BANKS; bank++)
         if (roles[bank]) action_list.push_back(bank);
         else key_list.push_back(bank);
       key_list.shuffle();
@@ -289,7 +300,7 @@ package table_xbar_tb_pkg;
           else if (cell_used(m, w, slot)) m.bank[w][slot] = 4'(action_list[next_action++]);
       case ($urandom_range(19))
         0: m.enable = 1'b0;
-        1: m.bank[0][0] = 4'($urandom_range(10, 15));
+        1: m.bank[0][0] = 4'($urandom_range(BANKS, 15));
         2: m.bank[int'(m.ways) - 1][m.action_words > 0 ? 2 : 0] = m.bank[0][0];
         3: if (action_list.size() > 0) m.bank[0][0] = 4'(action_list[0]);
         4: if (m.action_words > 0 && next_key < key_list.size()) m.bank[0][2] = 4'(key_list[next_key]);
@@ -328,7 +339,7 @@ package table_xbar_tb_pkg;
             m.bank[cells[i] / 6][cells[i] % 6] = m.bank[first / 6][first % 6];
             break;
           end
-        1: m.bank[first / 6][first % 6] = 4'($urandom_range(10, 15));
+        1: m.bank[first / 6][first % 6] = 4'($urandom_range(BANKS, 15));
         2: if (first_key && action_list.size() > 0)
           m.bank[first / 6][first % 6] = 4'(action_list[$urandom_range(action_list.size() - 1)]);
         else if (!first_key)
@@ -354,7 +365,7 @@ package table_xbar_tb_pkg;
         7: write(REG_COUNTERS, $urandom);
         8: read(map_addr(t, $urandom_range(3)));
         9: begin
-          write(REG_BANK_ROLE, 32'(roles ^ (16'h1 << $urandom_range(9))));
+          write(REG_BANK_ROLE, 32'(roles ^ (16'h1 << $urandom_range(BANKS - 1))));
           write(REG_BANK_ROLE, 32'(roles));
         end
         default: begin
@@ -411,7 +422,7 @@ module table_xbar_tb;
   logic [3:0] ref_late;
   logic [3:0] ref_deferred;
 
-  table_xbar dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -435,7 +446,9 @@ module table_xbar_tb;
     .scan_out(scan_out)
   );
 
-  table_xbar_model model (
+  table_xbar_model #(
+    .NUM_BANKS(BANKS)
+  ) model (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -865,28 +878,55 @@ module table_xbar_tb;
     return model.queue.size() == 0 && !model.op_registered && !model.read_returning;
   endfunction
 
+  // banks of a table by role, for the record
+  function automatic string bank_list(mapping_t m);
+    string text;
+    text = "keys";
+    for (int bank = 0; bank < 16; bank++) if (key_banks(m)[bank]) text = $sformatf("%s %0d", text, bank);
+    if (action_banks(m) == 0) return text;
+    text = {text, " actions"};
+    for (int bank = 0; bank < 16; bank++) if (action_banks(m)[bank]) text = $sformatf("%s %0d", text, bank);
+    return text;
+  endfunction
+
   // four buses on four tables on disjoint banks, a key every cycle
+  // With eight banks, table 3 has one way, so that the four tables fill the banks.
   task automatic test_workload();
     mapping_t m;
-    tables.set_roles(16'h030A);
-    m = table_shape(1, 2, 1, 64, 8'h40, 7'h11);
-    m.bank[0][0] = 0;
-    m.bank[0][2] = 1;
-    m.bank[1][0] = 2;
-    m.bank[1][2] = 3;
-    tables.program_table(3, m);
-    m = table_shape(2, 1, 0, 32, 8'h20, 7'h22);
-    m.bank[0][0] = 4;
-    m.bank[0][1] = 5;
-    tables.program_table(7, m);
-    m = table_shape(1, 1, 0, 128, 8'h80, 7'h33);
-    m.bank[0][0] = 6;
-    tables.program_table(12, m);
-    m = table_shape(1, 1, 2, 256, 8'h00, 7'h44);
-    m.bank[0][0] = 7;
-    m.bank[0][2] = 8;
-    m.bank[0][3] = 9;
-    tables.program_table(15, m);
+    if (BANKS == 10) begin
+      tables.set_roles(16'h030A);
+      m = table_shape(1, 2, 1, 64, 8'h40, 7'h11);
+      m.bank[0][0] = 0;
+      m.bank[0][2] = 1;
+      m.bank[1][0] = 2;
+      m.bank[1][2] = 3;
+      tables.program_table(3, m);
+      m = table_shape(2, 1, 0, 32, 8'h20, 7'h22);
+      m.bank[0][0] = 4;
+      m.bank[0][1] = 5;
+      tables.program_table(7, m);
+      m = table_shape(1, 1, 0, 128, 8'h80, 7'h33);
+      m.bank[0][0] = 6;
+      tables.program_table(12, m);
+      m = table_shape(1, 1, 2, 256, 8'h00, 7'h44);
+      m.bank[0][0] = 7;
+      m.bank[0][2] = 8;
+      m.bank[0][3] = 9;
+      tables.program_table(15, m);
+    end else begin
+      tables.set_roles(16'h00C2);
+      tables.program_table(3, one_way(0, 1, 64, 8'h40, 7'h11));
+      m = table_shape(2, 1, 0, 32, 8'h20, 7'h22);
+      m.bank[0][0] = 2;
+      m.bank[0][1] = 3;
+      tables.program_table(7, m);
+      tables.program_table(12, one_way(4, -1, 128, 8'h80, 7'h33));
+      m = table_shape(1, 1, 2, 256, 8'h00, 7'h44);
+      m.bank[0][0] = 5;
+      m.bank[0][2] = 6;
+      m.bank[0][3] = 7;
+      tables.program_table(15, m);
+    end
     tables.add_entries(3, 6);
     tables.add_entries(7, 5);
     tables.add_entries(12, 5);
@@ -909,6 +949,10 @@ module table_xbar_tb;
     port_flush();
     if (window_results != 4 * (window_end - window_start)) fail($sformatf("%0d results in the window", window_results));
     $display("FIGURE lookups_per_ns %0.3f", real'(window_results) / (real'(window_end - window_start) * period_ns));
+    // the derivative's record quotes the shapes; release 1.0's and the grade's logs keep their lines
+    if (BANKS != 10)
+      $display("workload tables on %0d banks: 3 %s; 7 %s; 12 %s; 15 %s", BANKS, bank_list(tables.map[3]),
+               bank_list(tables.map[7]), bank_list(tables.map[12]), bank_list(tables.map[15]));
     $display("FIGURE latency_cycles %0d", max_latency);
   endtask
 
@@ -916,14 +960,21 @@ module table_xbar_tb;
   task automatic test_conflicts();
     mapping_t m;
     bit [31:0] counters;
-    tables.set_roles(16'h0246);
+    // table 5 has banks of its own: two words of key with ten banks, one with eight
+    tables.set_roles(BANKS == 10 ? 16'h0246 : 16'h00C6);
     tables.program_table(1, one_way(0, 1, 64, 8'h00, 7'h01));
     tables.program_table(2, one_way(0, 2, 64, 8'h40, 7'h02));
     tables.program_table(3, one_way(3, 1, 64, 8'h80, 7'h03));
     tables.program_table(4, one_way(1, -1, 32, 8'hC0, 7'h04));
-    m = table_shape(2, 2, 1, 32, 8'h20, 7'h05);
-    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd5, 4'd4};
-    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd8, 4'd7};
+    if (BANKS == 10) begin
+      m = table_shape(2, 2, 1, 32, 8'h20, 7'h05);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd5, 4'd4};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd8, 4'd7};
+    end else begin
+      m = table_shape(1, 2, 1, 32, 8'h20, 7'h05);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd0, 4'd4};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd7, 4'd0, 4'd5};
+    end
     tables.program_table(5, m);
     m = table_shape(2, 1, 0, 32, 8'hE0, 7'h06);
     m.bank[0][0] = 0;
@@ -1019,22 +1070,24 @@ module table_xbar_tb;
     // The banks of one parity hold keys in the first half and action data in the second.
     for (int half = 0; half < 2; half++) begin
       int offset;
-      int key_bank [5];
-      int action_bank [5];
-      for (int j = 0; j < 5; j++) begin
+      int key_bank [BANKS / 2];
+      int action_bank [BANKS / 2];
+      for (int j = 0; j < BANKS / 2; j++) begin
         key_bank[j] = 2 * j + half;
         action_bank[j] = 2 * j + 1 - half;
       end
-      tables.set_roles(half ? 16'h0155 : 16'h02AA);
-      for (int j = 0; j < 5; j++) begin
+      tables.set_roles(half ? 16'h5555 & BANK_MASK : 16'hAAAA & BANK_MASK);
+      for (int j = 0; j < BANKS / 2; j++) begin
         tables.program_table(3 * j + 1, one_way(key_bank[j], action_bank[j], 32, 8'h00, 7'(3 * j + 16)));
-        tables.program_table(3 * j + 2, one_way(key_bank[j], action_bank[(j + 1) % 5], 32, 8'h20, 7'(3 * j + 17)));
-        tables.program_table(3 * j + 3, one_way(key_bank[(j + 1) % 5], action_bank[j], 32, 8'h40, 7'(3 * j + 18)));
+        tables.program_table(3 * j + 2, one_way(key_bank[j], action_bank[(j + 1) % (BANKS / 2)], 32, 8'h20,
+                                                7'(3 * j + 17)));
+        tables.program_table(3 * j + 3, one_way(key_bank[(j + 1) % (BANKS / 2)], action_bank[j], 32, 8'h40,
+                                                7'(3 * j + 18)));
       end
-      for (int t = 1; t <= 15; t++) tables.add_entries(t, 2);
+      for (int t = 1; t <= 3 * (BANKS / 2); t++) tables.add_entries(t, 2);
       port_flush();
       offset = 0;
-      for (int j = 0; j < 5; j++)
+      for (int j = 0; j < BANKS / 2; j++)
         for (int a = 0; a < 4; a++)
           for (int b = a + 1; b < 4; b++) begin
             tables.put(a, offset, 3 * j + 1);
@@ -1060,9 +1113,15 @@ module table_xbar_tb;
     if (late_results == 0) fail("no slipped lookups");
   endtask
 
+  // codes of the model's core_wait
+  // The sign-off build of the bench stops with an internal error in Verilator on the model's enum items once the
+  // model takes a parameter, so the bench names the two codes it waits for and checks them at time zero.
+  localparam bit [1:0] CORE_WAIT_ROOM = 2'd1;
+  localparam bit [1:0] CORE_WAIT_DATA = 2'd2;
+
   // entry operations under full-rate lookups on their banks
   bit saw_queue_full = 1'b0;
-  always @(negedge clk) if (model.core_wait == model.CORE_WAIT_ROOM) saw_queue_full = 1'b1;
+  always @(negedge clk) if (model.core_wait == CORE_WAIT_ROOM) saw_queue_full = 1'b1;
 
   task automatic test_entry();
     mapping_t m;
@@ -1206,8 +1265,8 @@ module table_xbar_tb;
 
     // entry write and read through the registers, in range and out of range
     for (int i = 0; i < 2; i++) begin
-      tables.entry_write(9, 8'h5A + i, {$urandom, $urandom});
-      tables.entry_read(9, 8'h5A + i);
+      tables.entry_write(BANKS - 1, 8'h5A + i, {$urandom, $urandom});
+      tables.entry_read(BANKS - 1, 8'h5A + i);
       tables.entry_write(12 + i, 8'h11, {$urandom, $urandom});
       tables.entry_read(12 + i, 8'h11);
       tables.read(REG_STATUS);
@@ -1217,13 +1276,14 @@ module table_xbar_tb;
     tables.read(REG_WDATA_LO);
     tables.read(REG_WDATA_HI);
     read_now(REG_ID, value);
-    if (value != 32'h5842000A) fail($sformatf("ID %h", value));
+    if (value != (32'h58420000 | 32'(BANKS))) fail($sformatf("ID %h", value));
   endtask
 
   // tables of the reset runs: two buses on one table keep slips in flight
+  // With eight banks, table 15 reads one action word.
   task automatic traffic_tables();
     mapping_t m;
-    tables.set_roles(16'h030A);
+    tables.set_roles(BANKS == 10 ? 16'h030A : 16'h004A);
     m = table_shape(1, 2, 1, 64, 8'h40, 7'h11);
     m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd1, 4'd0, 4'd0};
     m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd3, 4'd0, 4'd2};
@@ -1232,8 +1292,12 @@ module table_xbar_tb;
     m.bank[0][0] = 4;
     m.bank[0][1] = 5;
     tables.program_table(7, m);
-    m = table_shape(1, 1, 2, 256, 8'h00, 7'h44);
-    m.bank[0] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd0, 4'd7};
+    if (BANKS == 10) begin
+      m = table_shape(1, 1, 2, 256, 8'h00, 7'h44);
+      m.bank[0] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd0, 4'd7};
+    end else begin
+      m = one_way(7, 6, 256, 8'h00, 7'h44);
+    end
     tables.program_table(15, m);
     tables.add_entries(3, 6);
     tables.add_entries(7, 4);
@@ -1338,7 +1402,7 @@ module table_xbar_tb;
     // a port reset while an entry read waits for its data: the read completes without an acknowledge
     for (int i = 0; i < 3; i++) begin
       tables.entry_read(0, 5 + i);
-      wait (model.core_wait == model.CORE_WAIT_DATA);
+      wait (model.core_wait == CORE_WAIT_DATA);
       repeat (i) @(negedge reg_clk);
       #(period_ns * 0.25);
       port_reset(2 + i);
@@ -1354,29 +1418,52 @@ module table_xbar_tb;
   endtask
 
   // shapes, legality, several ways hitting, rewrites in flight
+  // With eight banks, banks 0 to 3 hold keys and 4 to 7 action data, table 6 has two ways and table 7 the rows
+  // that tables 5 and 6 leave free in its key bank.
   task automatic test_mapping();
     mapping_t m;
+    mapping_t swapped;
     bit [119:0] key;
-    tables.set_roles(16'h03C0);
+    bit [15:0] mapping_roles;
+    mapping_roles = BANKS == 10 ? 16'h03C0 : 16'h00F0;
+    tables.set_roles(mapping_roles);
     m = table_shape(1, 4, 0, 32, 8'h20, 7'h05);
     for (int w = 0; w < 4; w++) m.bank[w][0] = 4'(w);
     tables.program_table(5, m);
-    m = table_shape(2, 3, 1, 64, 8'h80, 7'h06);
-    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd1, 4'd0};
-    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd7, 4'd3, 4'd2};
-    m.bank[2] = {4'd0, 4'd0, 4'd0, 4'd8, 4'd5, 4'd4};
-    tables.program_table(6, m);
-    m = table_shape(1, 1, 4, 128, 8'h00, 7'h07);
-    m.bank[0] = {4'd9, 4'd8, 4'd7, 4'd6, 4'd0, 4'd4};
-    tables.program_table(7, m);
-    m = table_shape(1, 2, 2, 32, 8'hE0, 7'h08);
-    m.bank[0] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd0, 4'd5};
-    m.bank[1] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd0, 4'd0};
-    tables.program_table(8, m);
-    m = table_shape(1, 2, 1, 32, 8'hC0, 7'h09);
-    m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd0, 4'd1};
-    m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd0, 4'd3};
-    tables.program_table(9, m);
+    if (BANKS == 10) begin
+      m = table_shape(2, 3, 1, 64, 8'h80, 7'h06);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd1, 4'd0};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd7, 4'd3, 4'd2};
+      m.bank[2] = {4'd0, 4'd0, 4'd0, 4'd8, 4'd5, 4'd4};
+      tables.program_table(6, m);
+      m = table_shape(1, 1, 4, 128, 8'h00, 7'h07);
+      m.bank[0] = {4'd9, 4'd8, 4'd7, 4'd6, 4'd0, 4'd4};
+      tables.program_table(7, m);
+      m = table_shape(1, 2, 2, 32, 8'hE0, 7'h08);
+      m.bank[0] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd0, 4'd5};
+      m.bank[1] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd0, 4'd0};
+      tables.program_table(8, m);
+      m = table_shape(1, 2, 1, 32, 8'hC0, 7'h09);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd9, 4'd0, 4'd1};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd0, 4'd3};
+      tables.program_table(9, m);
+    end else begin
+      m = table_shape(2, 2, 1, 64, 8'h80, 7'h06);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd4, 4'd1, 4'd0};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd5, 4'd3, 4'd2};
+      tables.program_table(6, m);
+      m = table_shape(1, 1, 4, 64, 8'h40, 7'h07);
+      m.bank[0] = {4'd7, 4'd6, 4'd5, 4'd4, 4'd0, 4'd2};
+      tables.program_table(7, m);
+      m = table_shape(1, 2, 2, 32, 8'hE0, 7'h08);
+      m.bank[0] = {4'd0, 4'd0, 4'd5, 4'd4, 4'd0, 4'd3};
+      m.bank[1] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd0, 4'd0};
+      tables.program_table(8, m);
+      m = table_shape(1, 2, 1, 32, 8'hC0, 7'h09);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd7, 4'd0, 4'd1};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd4, 4'd0, 4'd3};
+      tables.program_table(9, m);
+    end
     tables.add_entries(5, 8);
     tables.add_entries(6, 6);
     tables.add_entries(7, 5);
@@ -1398,12 +1485,12 @@ module table_xbar_tb;
     tables.keys[10] = tables.keys[9];
     m = tables.map[9];
     m.version = 7'h0A;
-    m.bank[1][2] = 4'd11;
+    m.bank[1][2] = BANKS == 10 ? 4'd11 : 4'd9;
     tables.program_table(11, m);
     tables.keys[11] = tables.keys[9];
     m = tables.map[8];
     m.version = 7'h0C;
-    m.bank[1][3] = 4'd6;
+    m.bank[1][3] = m.bank[0][2];
     tables.program_table(12, m);
     tables.keys[12] = tables.keys[8];
     m = tables.map[5];
@@ -1411,11 +1498,11 @@ module table_xbar_tb;
     tables.program_table(13, m);
     tables.keys[13] = tables.keys[5];
     m = tables.map[9];
-    m.bank[1][0] = 4'd8;
+    m.bank[1][0] = BANKS == 10 ? 4'd8 : 4'd6;
     tables.program_table(14, m);
     tables.keys[14] = tables.keys[9];
     m = tables.map[9];
-    m.bank[0][2] = 4'd4;
+    m.bank[0][2] = BANKS == 10 ? 4'd4 : 4'd2;
     tables.program_table(15, m);
     tables.keys[15] = tables.keys[9];
     port_flush();
@@ -1433,33 +1520,41 @@ module table_xbar_tb;
     stream_table = '{4'd7, 4'd6, 4'd9, 4'd7};
     stream_percent = '{100, 100, 100, 40};
     hit_percent = '{90, 90, 90, 90};
+    // table 7 with two action words, another version and its action banks swapped in pairs, one action bank of
+    // tables 6 to 8 made a key bank, then bank 0 an action bank
+    swapped = tables.map[7];
+    swapped.bank[0][5:2] = {tables.map[7].bank[0][4], tables.map[7].bank[0][5], tables.map[7].bank[0][2],
+                            tables.map[7].bank[0][3]};
     for (int i = 0; i < 3; i++) begin
-      tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 2, 128, 8'h00, 7'h07));
+      tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 2, int'(tables.map[7].row_size), tables.map[7].row_base,
+                                             7'h07));
       port_flush();
       wait_cycles(10);
-      tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 4, 128, 8'h00, 7'h17));
+      tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 4, int'(tables.map[7].row_size), tables.map[7].row_base,
+                                             7'h17));
       port_flush();
       wait_cycles(10);
-      tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 4, 128, 8'h00, 7'h07));
-      tables.write(map_addr(7, 1), {4'd0, 4'd0, 4'd8, 4'd9, 4'd6, 4'd7, 4'd0, 4'd4});
+      tables.write(map_addr(7, 0), ctrl_word(1'b1, 1, 1, 4, int'(tables.map[7].row_size), tables.map[7].row_base,
+                                             7'h07));
+      tables.write(map_addr(7, 1), grid_word(swapped, 0));
       port_flush();
       wait_cycles(10);
-      tables.write(map_addr(7, 1), {4'd0, 4'd0, 4'd9, 4'd8, 4'd7, 4'd6, 4'd0, 4'd4});
-      tables.write(REG_BANK_ROLE, 32'h0340);
+      tables.write(map_addr(7, 1), grid_word(tables.map[7], 0));
+      tables.write(REG_BANK_ROLE, 32'(mapping_roles & ~(BANKS == 10 ? 16'h0080 : 16'h0020)));
       port_flush();
       wait_cycles(5);
-      tables.write(REG_BANK_ROLE, 32'h03C1);
+      tables.write(REG_BANK_ROLE, 32'(mapping_roles | 16'h0001));
       port_flush();
       wait_cycles(5);
-      tables.set_roles(16'h03C0);
+      tables.set_roles(mapping_roles);
       tables.set_enable(9, 1'b0);
       port_flush();
       wait_cycles(5);
       tables.set_enable(9, 1'b1);
-      tables.write(map_addr(6, 0), ctrl_word(1'b1, 1, 3, 1, 64, 8'h80, 7'h06));
+      tables.write(map_addr(6, 0), ctrl_word(1'b1, 1, int'(tables.map[6].ways), 1, 64, 8'h80, 7'h06));
       port_flush();
       wait_cycles(5);
-      tables.write(map_addr(6, 0), ctrl_word(1'b1, 2, 3, 1, 64, 8'h80, 7'h06));
+      tables.write(map_addr(6, 0), ctrl_word(1'b1, 2, int'(tables.map[6].ways), 1, 64, 8'h80, 7'h06));
       port_flush();
     end
     hit_percent = '{75, 75, 75, 75};
@@ -1469,7 +1564,7 @@ module table_xbar_tb;
     // one bank named twice, out of range or of the other role, at random cells, looked up on every bus
     for (int round = 0; round < 8; round++) begin
       bit [15:0] roles;
-      do roles = 16'($urandom) & 16'h03FF; while ($countones(roles) < 2 || $countones(roles) > 7);
+      do roles = 16'($urandom) & BANK_MASK; while ($countones(roles) < 2 || $countones(roles) > 7);
       tables.set_roles(roles);
       for (int t = 0; t < 16; t++) tables.program_table(t, tables.faulty_table());
       port_flush();
@@ -1482,9 +1577,11 @@ module table_xbar_tb;
 
   // every table shape with its banks rotated through every cell, then one cell at a time made illegal, with hits
   // for one key in whichever way holds it
+  // Eight banks hold no shape of more than eight cells, so three shapes give way to ones of six.
   function automatic void grid_shape(int shape, output int ways, output int key_words, output int action_words);
     int shapes [7][3];
-    shapes = '{'{4, 2, 0}, '{4, 1, 1}, '{3, 1, 2}, '{2, 1, 4}, '{2, 2, 2}, '{3, 2, 1}, '{1, 2, 4}};
+    if (BANKS == 10) shapes = '{'{4, 2, 0}, '{4, 1, 1}, '{3, 1, 2}, '{2, 1, 4}, '{2, 2, 2}, '{3, 2, 1}, '{1, 2, 4}};
+    else shapes = '{'{4, 2, 0}, '{4, 1, 1}, '{3, 1, 1}, '{2, 1, 2}, '{2, 2, 2}, '{3, 2, 0}, '{1, 2, 4}};
     ways = shapes[shape][0];
     key_words = shapes[shape][1];
     action_words = shapes[shape][2];
@@ -1511,15 +1608,15 @@ module table_xbar_tb;
         for (int v = 0; v < w; v++) if (rows[w] == rows[v]) distinct = 1'b0;
     end while (!distinct);
     for (int w = 0; w < 4; w++) begin
-      hit_bank[w] = (3 * w + 1) % 10;
-      for (int bank = 0; bank < 10; bank++)
+      hit_bank[w] = (3 * w + 1) % BANKS;
+      for (int bank = 0; bank < BANKS; bank++)
         tables.entry_write(bank, rows[w], bank == hit_bank[w] ? key_word(m, 0, key) : {$urandom, $urandom});
     end
     tables.keys[1].push_back(key);
     port_flush();
 
     for (int shape = 0; shape < 7; shape++)
-      for (int rotation = 0; rotation < 10; rotation++) begin
+      for (int rotation = 0; rotation < BANKS; rotation++) begin
         int ways;
         int key_words;
         int action_words;
@@ -1531,7 +1628,7 @@ module table_xbar_tb;
         m = table_shape(key_words, ways, action_words, 256, 8'h00, 7'h2A);
         for (int n = 0; n < 24; n++)
           if (cell_used(m, n / 6, n % 6)) cells.push_back(n);
-        foreach (cells[k]) m.bank[cells[k] / 6][cells[k] % 6] = 4'((k + rotation) % 10);
+        foreach (cells[k]) m.bank[cells[k] / 6][cells[k] % 6] = 4'((k + rotation) % BANKS);
         // the key cell of one way takes the bank that holds the key word for that way
         hit_way = rotation % ways;
         holder = -1;
@@ -1559,7 +1656,7 @@ module table_xbar_tb;
             faulty.bank[changed / 6][changed % 6] = m.bank[partner / 6][partner % 6];
           end else begin
             changed = cells[$urandom_range(cells.size() - 1)];
-            faulty.bank[changed / 6][changed % 6] = 4'($urandom_range(10, 15));
+            faulty.bank[changed / 6][changed % 6] = 4'($urandom_range(BANKS, 15));
           end
           if (written >= 0 && written != changed / 8) tables.write(map_addr(1, 1 + written), grid_word(m, written));
           written = changed / 8;
@@ -1589,13 +1686,13 @@ module table_xbar_tb;
     port_flush();
 
     // every bank as the action bank of every way, with a hit in that way on every bus, one lookup a cycle
-    for (int rotation = 0; rotation < 10; rotation++) begin
+    for (int rotation = 0; rotation < BANKS; rotation++) begin
       bit [119:0] way_keys [4];
       longint hits_before;
       m = table_shape(1, 4, 1, 256, 8'h00, 7'(100 + rotation));
       for (int w = 0; w < 4; w++) begin
-        m.bank[w][0] = 4'((rotation + 4 + w) % 10);
-        m.bank[w][2] = 4'((rotation + w) % 10);
+        m.bank[w][0] = 4'((rotation + 4 + w) % BANKS);
+        m.bank[w][2] = 4'((rotation + w) % BANKS);
       end
       tables.set_roles(action_banks(m));
       tables.program_table(2, m);
@@ -1662,6 +1759,7 @@ module table_xbar_tb;
     bit [119:0] key_c [2];
     string outcomes;
     int changes;
+    int faulty_cells;
     track_latency = 1'b1;
     record_results = 1'b1;
 
@@ -1703,18 +1801,28 @@ module table_xbar_tb;
     expect_bus("A and B meeting twice", 0, "hh", "89");
     expect_counters("A and B meeting twice", 0, 2);
 
-    // C as table 3 and as table 4, two ways of two key words and two action words
+    // C as table 3 and as table 4, two ways of two key words and two action words, one action word with eight
+    // banks, on every bank from 2 up
     // Table 4 takes one cell of the other role at a time, bank 0 for a key cell and bank 1 for an action cell,
     // which C does not use. Bus 1 looks C up in the same cycles, and is never deferred by the illegal table.
-    tables.set_roles(16'h03C1);
-    m = table_shape(2, 2, 2, 32, 8'h80, 7'h24);
-    m.bank[0] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd3, 4'd2};
-    m.bank[1] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd5, 4'd4};
+    if (BANKS == 10) begin
+      tables.set_roles(16'h03C1);
+      m = table_shape(2, 2, 2, 32, 8'h80, 7'h24);
+      m.bank[0] = {4'd0, 4'd0, 4'd7, 4'd6, 4'd3, 4'd2};
+      m.bank[1] = {4'd0, 4'd0, 4'd9, 4'd8, 4'd5, 4'd4};
+    end else begin
+      tables.set_roles(16'h00C1);
+      m = table_shape(2, 2, 1, 32, 8'h80, 7'h24);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'd6, 4'd3, 4'd2};
+      m.bank[1] = {4'd0, 4'd0, 4'd0, 4'd7, 4'd5, 4'd4};
+    end
     tables.program_table(3, m);
     key_c[0] = stored_key(3, 0);
     key_c[1] = stored_key(3, 1);
+    faulty_cells = 0;
     for (int n = 0; n < 12; n++) begin
       if (!cell_used(m, n / 6, n % 6)) continue;
+      faulty_cells++;
       faulty = m;
       faulty.bank[n / 6][n % 6] = n % 6 < 2 ? 4'd0 : 4'd1;
       tables.program_table(4, faulty);
@@ -1728,7 +1836,7 @@ module table_xbar_tb;
       expect_bus($sformatf("cell %0d of the other role", n), 0, "ee", "88");
       expect_bus($sformatf("cell %0d of the other role", n), 1, "hh", "88");
     end
-    expect_counters("cells of the other role", 16, 0);
+    expect_counters("cells of the other role", 2 * faulty_cells, 0);
 
     // the same table legal on both buses, for contrast
     tables.program_table(4, m);
@@ -1742,7 +1850,7 @@ module table_xbar_tb;
     expect_counters("C legal on two buses", 0, 1);
 
     // every bank's role flipped alone: a used bank makes C illegal, an unused one changes nothing
-    for (int bank = 0; bank < 10; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       bit used;
       used = bank >= 2;
       tables.write(REG_BANK_ROLE, 32'(tables.roles ^ (16'h1 << bank)));
@@ -1753,7 +1861,7 @@ module table_xbar_tb;
       expect_bus($sformatf("role of bank %0d flipped", bank), 1, used ? "ee" : "hh", "88");
     end
     tables.write(REG_BANK_ROLE, 32'(tables.roles));
-    expect_counters("roles flipped", 16, 0);
+    expect_counters("roles flipped", 2 * (BANKS - 2), 0);
 
     // a role change takes effect at one lookup entering E1, and its undoing at another
     recorded.delete();
@@ -1761,7 +1869,7 @@ module table_xbar_tb;
     stream_percent[1] = 100;
     hit_percent[1] = 100;
     wait_cycles(20);
-    tables.write(REG_BANK_ROLE, 32'(tables.roles ^ 16'h0100));
+    tables.write(REG_BANK_ROLE, 32'(tables.roles ^ (BANKS == 10 ? 16'h0100 : 16'h0040)));
     port_flush();
     wait_cycles(20);
     tables.write(REG_BANK_ROLE, 32'(tables.roles));
@@ -1777,6 +1885,136 @@ module table_xbar_tb;
     if (changes != 2 || outcomes.substr(0, 0) != "h" || outcomes.substr(outcomes.len() - 1, outcomes.len() - 1) != "h")
       fail($sformatf("results around a role change: %s", outcomes));
     record_results = 1'b0;
+  endtask
+
+  // banks at or above the bank count: a table that names one is not served and takes no bank, and an entry
+  // operation on one is acknowledged, writes nothing and reads zero
+  task automatic test_absent_banks();
+    bit [119:0] keys [3];
+    bit [31:0] value;
+    int rows [3];
+    track_latency = 1'b1;
+    record_results = 1'b1;
+
+    // table 1 in banks 0 and 1, where banks 8 and 9 land if a bank number loses its top bit
+    tables.set_roles(16'h0002);
+    tables.program_table(1, one_way(0, 1, 32, 8'h00, 7'h31));
+    foreach (keys[i]) begin
+      keys[i] = stored_key(1, 0);
+      rows[i] = int'(row_of(tables.map[1], 0, keys[i]));
+    end
+    tables.write(REG_COUNTERS, 0);
+    port_flush();
+
+    // a key cell and then an action cell in each absent bank, on the lower bus in the cycles of table 1
+    for (int bank = BANKS; bank < 16; bank++) begin
+      tables.program_table(2, one_way(bank, -1, 32, 8'h40, 7'h32));
+      tables.program_table(3, one_way(2, bank, 32, 8'h60, 7'h33));
+      port_flush();
+      recorded.delete();
+      tables.put(0, 0, 2);
+      tables.put(0, 1, 3);
+      tables.put_key(1, 0, 1, keys[0]);
+      tables.put_key(1, 1, 1, keys[1]);
+      settle();
+      expect_bus($sformatf("cells in bank %0d", bank), 0, "ee", "88");
+      expect_bus($sformatf("cells in bank %0d", bank), 1, "hh", "88");
+    end
+    expect_counters("tables on absent banks", 2 * (16 - BANKS), 0);
+
+    // a table keyed in two neighbouring banks with its action cell in an absent bank, on each bus in turn, beside
+    // tables keyed in either bank on two other buses in the same cycle
+    // The illegal lookup is not granted, so its key words and rows must not steer either bank's read.
+    tables.set_roles(16'h0000);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mapping_t m;
+      bit [119:0] first_key;
+      bit [119:0] second_key;
+      m = table_shape(2, 1, 1, 32, 8'h00, 7'h34);
+      m.bank[0] = {4'd0, 4'd0, 4'd0, 4'(BANKS + bank % (16 - BANKS)), 4'((bank + 1) % BANKS), 4'(bank)};
+      tables.program_table(4, m);
+      tables.program_table(5, one_way(bank, -1, 32, 8'hA0, 7'h35));
+      tables.program_table(6, one_way((bank + 1) % BANKS, -1, 32, 8'h80, 7'h36));
+      first_key = stored_key(5, 0);
+      second_key = stored_key(6, 0);
+      port_flush();
+      recorded.delete();
+      for (int cycle = 0; cycle < 4; cycle++)
+        for (int b = 0; b < 4; b++)
+          case ((b - cycle + 4) % 4)
+            0: tables.put(b, cycle, 4);
+            1: tables.put_key(b, cycle, 5, first_key);
+            2: tables.put_key(b, cycle, 6, second_key);
+            default: ;
+          endcase
+      settle();
+      for (int b = 0; b < 4; b++) begin
+        string outcomes;
+        outcomes = "";
+        for (int cycle = 0; cycle < 4; cycle++)
+          case ((b - cycle + 4) % 4)
+            0: outcomes = {outcomes, "e"};
+            1, 2: outcomes = {outcomes, "h"};
+            default: ;
+          endcase
+        expect_bus($sformatf("keys in banks %0d and %0d", bank, (bank + 1) % BANKS), b, outcomes, "888");
+      end
+    end
+    tables.set_roles(16'h0002);
+    expect_counters("illegal lookups beside legal ones", 4 * BANKS, 0);
+
+    // entry writes and reads of each absent bank in the rows of table 1's entries, which keep their words
+    for (int bank = BANKS; bank < 16; bank++)
+      foreach (rows[i]) begin
+        tables.entry_write(bank, rows[i], {$urandom, $urandom});
+        tables.entry_read(bank, rows[i]);
+      end
+    foreach (rows[i]) begin
+      tables.entry_read(0, rows[i]);
+      tables.entry_read(1, rows[i]);
+    end
+    port_flush();
+    recorded.delete();
+    foreach (keys[i]) tables.put_key(0, i, 1, keys[i]);
+    settle();
+    expect_bus("table 1 after writes to absent banks", 0, "hhh", "888");
+
+    // with table 1 looked up in every cycle, an operation on an absent bank leaves the queue in its first grant
+    // cycle, and one on bank 0 waits until it claims the bank
+    record_results = 1'b0;
+    stream_table[0] = 4'd1;
+    stream_percent[0] = 100;
+    hit_percent[0] = 100;
+    wait_cycles(20);
+    for (int bank = BANKS; bank < 16; bank++) begin
+      tables.entry_read(bank, rows[0]);
+      tables.entry_read(0, rows[0]);
+      tables.entry_write(bank, rows[1], {$urandom, $urandom});
+      port_flush();
+    end
+
+    // a claimed operation takes no further step, though its bank goes free before its edge
+    // The keys stop after the head's fifteenth lost grant cycle, so the bank is free from the grant cycle after
+    // the claim.
+    for (int i = 0; i < 3; i++) begin
+      stream_percent[0] = 100;
+      wait_cycles(20);
+      tables.entry_read(0, rows[i]);
+      wait (model.head_age == AGE_LIMIT - 1);
+      stream_percent[0] = 0;
+      port_flush();
+    end
+    drain();
+    tables.check_counters();
+
+    // the ID and BANK_ROLE registers carry the bank count
+    read_now(REG_ID, value);
+    if (value != (32'h58420000 | 32'(BANKS))) fail($sformatf("ID %h", value));
+    tables.write(REG_BANK_ROLE, 32'hFFFF_FFFF);
+    read_now(REG_BANK_ROLE, value);
+    if (value != 32'(BANK_MASK)) fail($sformatf("BANK_ROLE reads %h after a write of all ones", value));
+    tables.set_roles(16'h0002);
+    port_flush();
   endtask
 
   // core resets of every length set the flag, and a register port reset changes no register
@@ -1908,12 +2146,49 @@ module table_xbar_tb;
     expect_hits("at the end");
   endtask
 
+  // addresses above the low page that share a low register's word index have no register: reads give zero, and
+  // writes change nothing and queue no entry operation
+  task automatic test_aliases();
+    bit [119:0] key;
+    bit [31:0] value;
+    int row;
+    int pages [4];
+    pages = '{1, 3, 8, 1023};
+    tables.set_roles(16'h0000);
+    tables.program_table(1, one_way(0, -1, 32, 8'h00, 7'h41));
+    key = stored_key(1, 0);
+    row = int'(row_of(tables.map[1], 0, key));
+
+    // ENTRY_ADDR at the entry and other write data, which an aliased entry command would store there
+    tables.entry_read(0, row);
+    tables.write(REG_WDATA_LO, $urandom);
+    tables.write(REG_WDATA_HI, $urandom);
+    tables.entry_valid = '0;
+    foreach (pages[i])
+      for (int index = 0; index < 16; index++) begin
+        tables.write(16'({pages[i], 4'(index), 2'b00}), $urandom);
+        tables.read(16'({pages[i], 4'(index), 2'b00}));
+      end
+    tables.read(REG_STATUS);
+    tables.entry_read(0, row);
+    port_flush();
+
+    recorded.delete();
+    track_latency = 1'b1;
+    record_results = 1'b1;
+    tables.put_key(0, 0, 1, key);
+    settle();
+    expect_bus("entry after writes to aliases", 0, "h", "8");
+    read_now(REG_STATUS, value);
+    if (value != 32'h1) fail($sformatf("STATUS %h after writes to aliases", value));
+  endtask
+
   // random tables, traffic and register work
   task automatic test_random();
     bit [15:0] used;
     bit [15:0] roles;
     used = '0;
-    do roles = 16'($urandom) & 16'h03FF; while ($countones(roles) < 2 || $countones(roles) > 6);
+    do roles = 16'($urandom) & BANK_MASK; while ($countones(roles) < 2 || $countones(roles) > 6);
     tables.set_roles(roles);
     for (int i = 0; i < 6; i++) begin
       int t;
@@ -2008,6 +2283,8 @@ module table_xbar_tb;
       "mapping": test_mapping();
       "grid": test_grid();
       "bank_roles": test_bank_roles();
+      "absent_banks": test_absent_banks();
+      "aliases": test_aliases();
       "reset_flag": test_reset_flag();
       "random": test_random();
       default: fail("unknown test");
@@ -2028,6 +2305,8 @@ module table_xbar_tb;
     int first;
     // first hash row Q(0, 0)
     if (HASH_ROWS[119:0] != 120'h17462664e1b3ac8b9a74abe124b63a) fail("hash rows differ from the specification");
+    if (model.core_wait.first().next() != CORE_WAIT_ROOM || model.core_wait.last() != CORE_WAIT_DATA)
+      fail("core_wait codes differ from the model's");
     #(0.01);
     list = test_name;
     first = 0;
