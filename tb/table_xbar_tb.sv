@@ -1,4 +1,6 @@
-`timescale 1ns / 1ps
+// The core clock toggles every half period, 454.5 ps at the grade's 0.909 ns, so the bench keeps time to 100 fs.
+// Its rising edges then lie between the whole picoseconds on which reg_clk toggles, and the clocks never rise together.
+`timescale 1ns / 100fs
 
 // top under test and its bank count
 `ifndef DUT_TOP
