@@ -35,6 +35,24 @@ table_xbar_1100,setup_slack_ns,0.031047
 table_xbar_1100,synth_cells,40602
 table_xbar_1100,timed_endpoints,36616
 table_xbar_1100,wire_length_um,754610
+table_xbar_8bank,bench_latency_cycles,8
+table_xbar_8bank,bench_lookups_per_ns,4
+table_xbar_8bank,bench_window_end_ns,5038
+table_xbar_8bank,bench_window_start_ns,3038
+table_xbar_8bank,cell_area_um2,6723.23
+table_xbar_8bank,core_area_um2,23055.1
+table_xbar_8bank,die_area_um2,24521.8
+table_xbar_8bank,excepted_endpoints,8760
+table_xbar_8bank,exceptions,8
+table_xbar_8bank,hold_slack_ns,0.009987
+table_xbar_8bank,max_delays_ns,1
+table_xbar_8bank,outline_aspect,2.40481
+table_xbar_8bank,period_ns,1
+table_xbar_8bank,power_mw,55.8605
+table_xbar_8bank,setup_slack_ns,0.043414
+table_xbar_8bank,synth_cells,36736
+table_xbar_8bank,timed_endpoints,34676
+table_xbar_8bank,wire_length_um,608930
 table_xbar_eco,bench_latency_cycles,8
 table_xbar_eco,bench_lookups_per_ns,4
 table_xbar_eco,bench_window_end_ns,5038
