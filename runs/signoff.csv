@@ -19,8 +19,8 @@ table_xbar,timed_endpoints,36616
 table_xbar,wire_length_um,730068
 table_xbar_1100,bench_latency_cycles,8
 table_xbar_1100,bench_lookups_per_ns,4.4
-table_xbar_1100,bench_window_end_ns,4694.7
-table_xbar_1100,bench_window_start_ns,2874.7
+table_xbar_1100,bench_window_end_ns,4668.6
+table_xbar_1100,bench_window_start_ns,2850.6
 table_xbar_1100,cell_area_um2,7408.58
 table_xbar_1100,core_area_um2,27127.4
 table_xbar_1100,die_area_um2,28715.5
@@ -30,7 +30,7 @@ table_xbar_1100,hold_slack_ns,0.010988
 table_xbar_1100,max_delays_ns,0.909
 table_xbar_1100,outline_aspect,2.40148
 table_xbar_1100,period_ns,0.909
-table_xbar_1100,power_mw,72.8761
+table_xbar_1100,power_mw,72.9104
 table_xbar_1100,setup_slack_ns,0.031047
 table_xbar_1100,synth_cells,40602
 table_xbar_1100,timed_endpoints,36616
