@@ -228,6 +228,23 @@ signoff: gds
 	wait $$eco || status=1; \
 	exit $$status
 
+# The release run: release 1.0 with its ECO, the grade and the derivative side by side under the release bars,
+# each on its own third of the cores. The router keeps its thread count, so each layout repeats exactly.
+# Each writes its log to build/release-NAME.log.
+RELEASE_TARGETS := signoff signoff-1100 signoff-8bank
+.PHONY: release
+release:
+	@mkdir -p build
+	share=$$(( $$(nproc) / 3 )); status=0; pids=""; index=0; \
+	for target in $(RELEASE_TARGETS); do \
+		first=$$(( index * share )); last=$$(( first + share - 1 )); \
+		$(MAKE) --no-print-directory $$target RELEASE=1 CPUS=$$first-$$last > build/release-$$target.log 2>&1 & \
+		pids="$$pids $$!"; index=$$(( index + 1 )); \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^SIGNOFF" $(addprefix build/release-,$(addsuffix .log,$(RELEASE_TARGETS))); \
+	exit $$status
+
 signoff-frozen: gds
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -269,9 +286,14 @@ clean-flow:
 
 # drop with the chip's bump map moved along and across the rows over the finished layout, one power and drop
 # run of sign-off for each case, against the specification's limit
+# The map moves over one period along the rows in eighths with no shift across, and in quarters at each
+# quarter of a row spacing across; the last two cases leave the lone banks uncovered.
 BUMP_SHIFTS ?= 0,0 6.25,0 12.5,0 18.75,0 25,0 31.25,0 37.5,0 43.75,0 0,13.67 12.5,13.67 25,13.67 37.5,13.67 \
-	14.14,0 39.14,0
-BUMP_JOBS ?= 7
+	0,27.34 12.5,27.34 25,27.34 37.5,27.34 0,41.01 12.5,41.01 25,41.01 37.5,41.01 14.14,0 39.14,0
+# a quarter of the cores and of the machine's memory at 3.5 GB a case (2.9 GB measured), for the four studies of
+# the release run side by side; the free memory is not used, since studies that start later would find less
+BUMP_JOBS ?= $(shell awk -v cores=$$(nproc) '/^MemTotal/ {jobs = int($$2 / (4 * 3.5 * 1048576)); \
+	if (jobs > int(cores / 4)) jobs = int(cores / 4); print (jobs < 1 ? 1 : jobs)}' /proc/meminfo)
 BUMP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(BLOCK).limits.toml)
 
 # $(call bump_study,LAYOUT,CONFIG,OUT,VARS)

@@ -6,8 +6,9 @@ import pathlib
 import re
 import sys
 
-# the bump map of the flow's M9 pins: two rows at a quarter and three quarters of the die height, VDD and VSS
-# alternating every 25 um along a row, the rows staggered, 16 um pads
+# the chip's bump map, one for every copy of the block: rows 54.675 um apart, a bump every 25 um along a row
+# with VDD and VSS alternating, the rows staggered by one pitch, 16 um pads
+ROW_SPACING = 54.675
 BUMP_PITCH = 25.0
 BUMP_PAD = 16.0
 FEED_STEP = 2.0
@@ -50,10 +51,14 @@ def read_straps(def_path):
 
 
 # pads of the moved map over the die, as (net, x, y)
+# Rows lie at half a spacing and then every spacing from the die's south edge, so that release 1.0's die,
+# two spacings tall, has its drawn pins under the map at no shift.
 def pads(die_width, die_height, dx, dy):
     found = []
-    for row in range(-2, 4):
-        y = die_height * (1 + 2 * row) / 4 + dy
+    first_row = math.floor((-BUMP_PAD / 2 - dy) / ROW_SPACING - 0.5) - 1
+    last_row = math.ceil((die_height + BUMP_PAD / 2 - dy) / ROW_SPACING - 0.5) + 1
+    for row in range(first_row, last_row + 1):
+        y = ROW_SPACING * (1 + 2 * row) / 2 + dy
         if y + BUMP_PAD / 2 <= 0 or y - BUMP_PAD / 2 >= die_height:
             continue
         first = math.floor((-BUMP_PAD / 2 - dx) / BUMP_PITCH) - 1
@@ -147,8 +152,7 @@ def main():
     die, straps = read_straps(args.def_file)
     out_dir = pathlib.Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
-    row_spacing = (die[3] - die[1]) / 2
-    shifts = [(2 * BUMP_PITCH * i / args.x_steps, row_spacing * j / args.y_steps)
+    shifts = [(2 * BUMP_PITCH * i / args.x_steps, ROW_SPACING * j / args.y_steps)
               for j in range(args.y_steps) for i in range(args.x_steps)]
     shifts += [tuple(float(v) for v in case.split(",")) for case in args.case]
     if args.collect is not None:
