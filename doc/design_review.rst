@@ -154,3 +154,33 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - The run record's step table counts 20 core cycles from the push to the SRAM edge, where the specification's count from the push edge is 21; its rows add to 30.26 ns, not the 31.2 ns measured.
      - The record's table is mended.
      - runs/grade-1.1.rst, whose rows add to the 31.2 ns measured
+   * - D1
+     - serious
+     - A bank count chosen by a define holds for a whole compile, so a chip holding both sizes gets one count for both and at most one of the two cell names; the reset check and scan shift simulation would check the ten-bank block for the derivative.
+     - The derivative's own top ``rtl/table_xbar_8bank.sv`` holds ``table_xbar`` with ``NUM_BANKS`` = 8; ``rtl/table_xbar.sv`` keeps 10. The testbench, the four-state reset check and the scan shift simulation take the top and bank count from the configuration's design file.
+     - Both tops elaborate in one compile (sign-off's design check on the derivative's design file, which lists both); ``make reset-xcheck-8bank`` and the scan shift simulation of the derivative's final netlist; the derivative's views named ``table_xbar_8bank``, and a chip netlist holding one cell of each size elaborated from the two hand-off netlists (``runs/handoff-1.2.rst``)
+   * - D2
+     - serious
+     - Shared inputs (bench, scan shift bench, floorplan script, Makefile) changed for the derivative rebuild and alter the released configurations, and a bench that draws one random number more or less changes their recorded power and drop.
+     - The derivative's differences live in its own files. Each shared change leaves the released builds' inputs to layout byte-equal or is shown harmless, and the bench draws nothing new with ten banks.
+     - Release 1.0's and the grade's 24 bench logs equal line for line before and after the bench change; their synthesized netlists, floorplan and power grid databases byte-equal after the last shared flow change; their pictures redrawn byte-equal; the release run's clean rebuilds (``runs/release-1.2.rst``)
+   * - D3
+     - serious
+     - The same 610 west ports on an edge 7 % shorter raise the densest bin, already 54.8 % at the west edge in release 1.0, over the 55 % limit.
+     - The west ports are spaced at an even pitch over the whole edge, and the first global placement is checked against 55 % before the outline is taken.
+     - The density check after global placement (46.4 %) and after placement (54.0 %) of the derivative (``runs/derivative-8bank.rst``)
+   * - D4
+     - serious
+     - The pin drawing and the bump shift study put the bump rows at a quarter and three quarters of the die's own height and move them by a quarter spacing at most, so no case puts a row over the middle band, where the derivative, 1.85 spacings tall, can sit in the chip.
+     - The study and the derivative's pin drawing take the chip's map as fixed numbers. The study moves it over one whole row spacing across the rows in quarter steps, a row over the middle band among them, and over one period along them; the released configurations' studies take the same sweep.
+     - The bump shift study of all four configurations over 22 positions: the derivative under 3 % at every one (``runs/derivative-8bank.rst``); the three released layouts over the limit at one position, 37.5 um along and 27.34 um across, which stays open since their layouts are kept (``runs/bumps-1.2.rst``, README)
+   * - D5
+     - serious
+     - The rate of four lookups per cycle holds only when the tables searched together fit in eight banks; a workload chosen to fit hides the loss of a stage that does not.
+     - The plan and the integration notes state the condition, and the derivative's workload prints its table shapes beside its rate figure.
+     - The derivative's workload run and its record; the plan's section Eight-bank derivative; the integration notes
+   * - D6
+     - minor
+     - Entry writes from a ten-bank driver to bank 8 or 9 are lost with no counter; the thinner band between the SRAM rows moves the entry queue and merge units; the integration notes name only ``table_xbar``.
+     - The integration notes say so for the derivative and name its cell in every view; the compare to merge and merge to action read paths are recorded from their new places.
+     - The integration notes; the derivative's timing record (``runs/derivative-8bank.rst``)

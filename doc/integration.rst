@@ -1,22 +1,23 @@
 Integration notes
 =================
 
-``table_xbar`` is delivered as a hard macro for one match-action stage. The chip places 80 copies, one in each of the 20 stages of four pipelines. Each copy is the same layout, so the notes below hold for every copy.
+``table_xbar`` is delivered as a hard macro for one match-action stage. The chip places 80 copies, one in each of the 20 stages of four pipelines. A stage takes either the ten-bank block or the eight-bank derivative ``table_xbar_8bank``, a cell of its own with the same ports, registers, timing budgets and clocks in a smaller die. Each copy of a cell is the same layout, so the notes below hold for every copy.
 
 Views
 -----
 
-``make handoff`` writes the views of the frozen block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. ``make handoff-eco`` writes those of the ECO database under ``build/table_xbar_eco/handoff`` after its sign-off, with the parasitics of the late kit release's extraction rules. ``make handoff-1100`` writes those of the 1.1 GHz grade under ``build/table_xbar_1100/handoff`` after ``make signoff-1100``, also with the late release's parasitics. The views are not committed.
+``make handoff`` writes the views of the frozen block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. ``make handoff-eco`` writes those of the ECO database under ``build/table_xbar_eco/handoff`` after its sign-off, with the parasitics of the late kit release's extraction rules. ``make handoff-1100`` writes those of the 1.1 GHz grade under ``build/table_xbar_1100/handoff`` after ``make signoff-1100``, also with the late release's parasitics. ``make handoff-8bank`` writes those of the eight-bank derivative under ``build/table_xbar_8bank/handoff`` after ``make signoff-8bank``, with the late release's parasitics. The views are not committed.
 
-================================ ============================ ==========================================================
-Chip                             Views                        Library names
-================================ ============================ ==========================================================
-1.0 GHz, kit before the update   frozen block (``handoff``)   ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
-1.0 GHz, late kit release        ECO (``handoff-eco``)        ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
-1.1 GHz, late kit release        grade (``handoff-1100``)     ``table_xbar_1100_SS``, ``_TT``, ``_FF``
-================================ ============================ ==========================================================
+============================== ============================== =======================================================
+Chip                           Views                          Library names
+============================== ============================== =======================================================
+1.0 GHz, kit before the update frozen block (``handoff``)     ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
+1.0 GHz, late kit release      ECO (``handoff-eco``)          ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
+1.1 GHz, late kit release      grade (``handoff-1100``)       ``table_xbar_1100_SS``, ``_TT``, ``_FF``
+1.0 GHz, late kit, eight banks derivative (``handoff-8bank``) ``table_xbar_8bank_SS``, ``_TT``, ``_FF``
+============================== ============================== =======================================================
 
-All three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal, since every layer is blocked over the die: the grade drops into a 1.0 GHz chip's floorplan unchanged. The cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The grade is built and timed on the late kit release alone, and is signed off like release 1.0 (see the README).
+The first three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal, since every layer is blocked over the die: the grade drops into a 1.0 GHz chip's floorplan unchanged. Their cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The derivative's cell is ``table_xbar_8bank`` in every view (GDS top cell, LEF macro, Liberty cell, netlist module and SPEF design), with a die of 242.84 x 100.98 um, so a chip can hold both sizes, each linked from its own views. The grade is built and timed on the late kit release alone, and is signed off like release 1.0 (see the README).
 
 ============== ===================================================================================
 View           Content
@@ -31,6 +32,13 @@ SDC            the constraints of the ``func`` and ``shift`` modes
 
 The timing model leaves out exceptions given with ``-through`` or ``-to``, so it can be tighter than the block. The written SDC refers its port delays to a register clock pin inside the block and serves at block level only. The SRAM timing views are typical only, so every figure that involves an SRAM path is an estimate and carries a 10 % derate.
 
+Ten banks or eight
+------------------
+
+The derivative holds eight banks (bank numbers 0 to 7) where the block holds ten, and is otherwise driven exactly as the block. Its ID register reads 0x58420008, and its BANK_ROLE has bits 7:0. A stage can take the derivative when the tables that are searched in one cycle fit in eight banks, counting key and action banks together: the rate of four lookups per cycle then holds, as the derivative's workload run shows with four tables of 2, 2, 1 and 3 banks. A stage whose tables need nine or ten banks between them takes the ten-bank block, because on eight banks two of its buses meet in a bank every cycle, both slip, and one of the two slipped lookups returns ``res_error``.
+
+Software written for the ten-bank block needs the bank count from the ID register. On the derivative, a table that names bank 8 or 9 is not legal and every lookup of it returns ``res_error``. An entry write to bank 8 or 9 is acknowledged and changes nothing, and an entry read of them returns zero. No counter records either, so a driver that loads entries into banks 8 and 9 loses them without any error.
+
 Placement and pins
 ------------------
 
@@ -39,7 +47,9 @@ The block must not be rotated, because its SRAM supply stripes and pins run on M
 Supply
 ------
 
-VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The LEF's supply pins lie on those straps under one assumed bump map (two rows at a quarter and three quarters of the block's height, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, and 16 um pads), but the grid does not depend on it. With the same map moved over the block along and across the rows, over one period in both directions, the block's own static drop stayed at most 2.37 % (2.38 % on the ECO database, 2.47 % on the 1.1 GHz grade, which draws more) per rail with each SRAM at 3 mW (run bumps-flow6, bumps-eco6 for the ECO database and bumps-grade for the grade). Copies may therefore sit anywhere under the chip's bump grid, as long as it keeps that kind of map: each rail's pads every 50 um along a row, rows about 55 um apart, and pads of at least 16 um over the M9 straps. A sparser map, or pads that reach only some of the straps, needs the study (``make check-bumps``) run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
+VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The chip has one bump map for all copies: rows 54.675 um apart, a bump every 25 um along a row with VDD and VSS alternating, so that each rail has a pad every 50 um, the rows staggered by one pitch, so that the nets swap from one row to the next, and 16 um pads. Release 1.0's die is two row spacings tall, and the LEF's supply pins lie on the straps under this map with its rows 27.34 um and 82.01 um from the south edge. The derivative's die is 1.85 row spacings tall, and its supply pins lie under the map at the same rows. A copy can sit under the map at any offset, so the bump shift study (``make check-bumps``) moves the map over the block to 22 positions: over one period along the rows (50 um) in steps of 6.25 um, by a quarter, a half and three quarters of a row spacing across the rows (13.67, 27.34 and 41.01 um) in steps of 12.5 um along, and to 14.14 um and 39.14 um along, where the lone banks are uncovered. Moved half a spacing across, the map has a row over the middle of the die and the other two over its north and south edges, where only half of each pad lies over the die.
+
+Over the fourteen positions up to a quarter spacing across, the block's own static drop stayed at most 2.37 % per rail (2.38 % on the ECO database, 2.47 % on the 1.1 GHz grade, which draws more) with each SRAM at 3 mW (runs bumps-flow6, bumps-eco6 and bumps-grade). The eight positions at half and three quarters of a spacing across (runs bumps-ext-flow6, bumps-ext-eco6 and bumps-ext-grade) break the 3 % limit on the released layouts at one of them: with the map moved 37.5 um along and 27.34 um across, the drop on VSS reaches 4.95 % at bank 0 (4.96 % on the ECO database, 5.15 % on the grade), whose VSS straps then meet a pad only in the middle row. At the other seven it stayed at most 2.36 % (2.37 % on the ECO database, 2.44 % on the grade). Copies of the ten-bank layouts can therefore not sit anywhere under the map: the chip's floorplan must keep them away from that offset, or their grid must change. The eight-bank derivative, whose supply pins are drawn under the map at no shift with its rows 27.34 um and 82.01 um from the south edge, stayed under the limit at all 22 positions, at most 2.89 % on VDD (map moved 43.75 um along) and 1.93 % on VSS (run derivative-final's study), so its copies may sit anywhere under the map. A sparser map, or pads that reach only some of the straps, needs the study run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
 
 Clocks and resets
 -----------------

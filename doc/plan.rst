@@ -3,7 +3,7 @@ Table mapping crossbar
 
 ``table_xbar`` is the table mapping crossbar of one match-action stage. Each cycle it takes up to four search keys, one on each of four key buses, finds each key's entry in ten single-port SRAM banks through a per-table mapping, and returns on the same bus a hit flag, a 12-bit entry address and up to 256 bits of action data. Results leave in key order on each bus, eight cycles after the key, or nine while the bus is slipped. The block is built on ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and is hardened as one flat level. A chip holds 80 copies, so area is the main cost after timing.
 
-The bank count is the parameter ``NUM_BANKS`` of the top (8 to 10, 10 as built). Fewer banks reduce capacity, never the lookup rate.
+The bank count is the parameter ``NUM_BANKS`` of the top (8 to 10, 10 as built, 8 in the eight-bank derivative). Fewer banks reduce capacity. The rate of four lookups per cycle holds as long as the tables searched in one cycle fit in the banks, key and action banks together.
 
 This document is the specification. Ports and registers are listed in the Interface document, the design review in the Design review document.
 
@@ -295,3 +295,46 @@ What each change buys
 6. Placement aims at a density of 0.44 instead of 0.46, and a second padding round measures the room beside the SRAMs as the floorplan check does, because setup repair at 909 ps took the bin east of bank 4 to 56.0 % at 0.46.
 
 No RTL change is needed: the grade's first layout met 909 ps at sign-off (grade-run1, +21.0 ps setup, +13.0 ps hold) before changes 3 to 6.
+
+Eight-bank derivative
+---------------------
+
+The derivative ``table_xbar_8bank`` is the block with ``NUM_BANKS`` = 8, for stages whose tables fit in eight banks. It gives up two banks of capacity (8 x 256 x 64 bits instead of 10 x 256 x 64) for a die about 15 % smaller. Its top ``rtl/table_xbar_8bank.sv`` holds ``table_xbar`` as ``u_xbar`` with ``NUM_BANKS`` set to 8 and nothing else, so that one chip compile can hold both sizes, each as its own cell. ``rtl/table_xbar.sv`` keeps its default of 10 and every other RTL file is shared. The ports, the register map, the latency, the one-cycle grant, the clocks, modes and budgets are those of release 1.0. It is the configuration ``table_xbar_8bank``: design file ``design_8bank.json`` (which names the derivative's top, lists both top files and gives the testbench the defines ``DUT_TOP`` and ``DUT_BANKS``), constraints ``constraints/table_xbar_8bank.func.sdc`` and ``.shift.sdc`` (which read the block's), settings in ``flow/table_xbar_8bank/`` on top of the block's, and its own build folder. It is built on the late kit release from synthesis on, as the grade is, at 1.0 GHz. There is no frozen database and no ECO.
+
+What the bank count changes:
+
+- the ID register reads 0x58420008;
+- BANK_ROLE has bits 7:0, and its bits 9:8 read zero and ignore writes;
+- a table whose used cells name bank 8 or 9 is not legal, so its lookups return ``res_error``;
+- an entry write to bank 8 or 9 is acknowledged and changes nothing, and an entry read of them returns zero, as for any bank at or above ``NUM_BANKS``;
+- the result crossbar selects one of eight banks for each slot.
+
+The rate of four lookups per cycle holds when the four tables searched in one cycle fit in eight banks, key and action banks together. Release 1.0's workload uses 4, 2, 1 and 3 banks. On eight banks two of its buses would meet in a bank every cycle, both would slip, and one of the two slipped lookups would be returned with ``res_error``. A stage whose tables need nine or ten banks between them therefore takes the ten-bank block. The derivative's workload run searches four tables of 2, 2, 1 and 3 banks (table 3 with a key bank and an action bank, table 7 with two key banks, table 12 with one, table 15 with a key bank and two action banks) and prints their shapes beside its rate figure.
+
+Floorplan of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+::
+
+    N  | west band | N0> <N1 N2> <N3 | east band |
+       |           |   middle band   |           |
+    S  |           | S0> <S1 S2> <S3 |           |
+
+Four SRAMs stand along the north core edge and four along the south, as two mirrored pairs a row whose pin sides face a 20 um channel, where the two banks' slices sit. The field ends at the east edge of the last pair, about 109 um from the west band. The core is sized as release 1.0's, from the derivative's own synthesis, for 48 % utilization by synthesized cells and SRAMs in a 2.4:1 outline.
+
+=============================== ============================== ===============================
+Item                            Plan's estimate                Synthesis of the derivative
+=============================== ============================== ===============================
+synthesized cells               about 36,000                   36,744
+synthesized cell area           about 5,400 um2                5,448.0 um2
+SRAM area                       5,618 um2                      5,617.9 um2
+core                            about 235 x 98 um              238.52 x 96.66 um
+die                             about 24,400 um2               242.84 x 100.98 um (24,522 um2)
+=============================== ============================== ===============================
+
+The die is 14.6 % smaller than release 1.0's 28,716 um2. The band between the SRAM rows is 12.6 um tall between the SRAMs and 10.6 um inside their keep-outs, against 21 um in release 1.0. Closed to all but the entry queue and merge units, as in release 1.0, it sent the south banks' slices into the mouths of the north channels, and a bin there reached 58.2 % after placement. The derivative therefore leaves that band open to every cell, and the entry queue and merge units settle where their wires are shortest. The west band keeps the hash units, mapping tables and scheduler, which barely shrink with the bank count, in a die 8 % shorter, so it is sized at 40 % density instead of 42 % and came out 85.1 um wide. The east band takes the rest, 44.5 um.
+
+The west edge carries 605 pins on 96.66 um of core height, 7 % more per um than release 1.0. The floorplan script first places them for wire length, then keeps their order and spaces them at an even pitch of 0.153 um over the whole edge, alternating M4 and M6, so that their input buffers and capture flops spread along it. The densest bin of the first global placement holds 46.4 % and that after placement 54.0 %, against the 55 % limit.
+
+The supply pins are drawn under the chip's bump map taken as fixed numbers (Integration notes, Supply): rows 54.675 um apart, the first 27.34 um above the die's south edge, a bump every 25 um along a row with VDD and VSS alternating, the rows staggered, 16 um pads. The derivative is 1.85 row spacings tall, so a copy can sit under the map with a row over its middle band and the others near its long edges, and the bump shift study moves the map over one whole row spacing across the rows.
+

@@ -31,3 +31,6 @@ grade-run1,039cd9f+,8_final,6.76,0.00,14.64,0,0,27127.4,,,,
 grade-run2,dc27a1e,8_final,17.29,0.00,13.33,0,0,27127.4,7405.6,48052,1441,88.4
 grade-run4,41adfcf+,8_final,17.63,0.00,12.00,0,0,27127.4,7433.0,48201,1799,108.0
 grade-final,b54b579,8_final,18.51,0.00,11.95,0,0,27127.4,7408.6,48139,1612,97.8
+derivative-run1,c7b208a,5_place,,,,,,23055.1,,,,
+derivative-run2,c7b208a+,5_place,,,,,,23055.1,,,,
+derivative-final,02f3a96,8_final,27.50,0.00,10.89,0,0,23055.1,6723.2,43057,2366,162.3
