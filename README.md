@@ -1,6 +1,6 @@
 # table_xbar
 
-`table_xbar` is the table mapping crossbar of one match-action stage of a switch. Each cycle it takes up to four 120-bit search keys, finds each key's entry in ten 256 x 64 SRAM banks through a per-table mapping of hash ways and key and action columns, and returns a hit, a 12-bit entry address and up to 256 bits of action data per key, in order, eight cycles later. It is built on ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and hardened as one flat block. The chip holds 80 copies, so area is die cost.
+`table_xbar` is the table mapping crossbar of one match-action stage of a switch. Each cycle it takes up to four 120-bit search keys, finds each key's entry in ten 256 x 64 SRAM banks through a per-table mapping of hash ways and key and action columns, and returns a hit, a 12-bit entry address and up to 256 bits of action data per key, in order, eight cycles later. It is built on ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) and hardened as one flat block. The chip holds 80 copies, so area is die cost, and stages whose tables fit in eight banks take the eight-bank derivative `table_xbar_8bank`, 15 % smaller.
 
 ![layout](doc/layout.png)
 
@@ -8,32 +8,38 @@ The picture shows the routed block of run flow6-final, drawn from its DEF and GD
 
 ## Targets and results
 
-Two grades share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release runs of commits 357d1a3 and f26286f repeated with every record check passing; the grade's come from the release run of commit f26286f, `make signoff-1100 RELEASE=1` in a fresh clone, whose layout and figures equal grade-final's record (`runs/release-1.1.rst`). Commit f26286f holds the bench whose register transfer time check follows the specification's section Transfer time; its release run passed every record check of all three configurations with that bench, so the figures below hold with it.
+Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). The eight-bank derivative is the same RTL with `NUM_BANKS` = 8 under its own top, laid out on the late kit release in an outline of its own: run derivative-final, the layout of commit 02f3a96 (`runs/derivative-8bank.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release runs of commits 357d1a3 and f26286f repeated with every record check passing; the grade's come from the release run of commit f26286f (`runs/release-1.1.rst`), except for the testbench, which now runs the grade's core clock at exactly 0.909 ns and whose figures were recorded again by `signoff run --record` on grade-final (commit a76d57c); the derivative's come from its `--record` sign-off run on derivative-final (commit fd5e175) and its own checks on that layout. The bump shift study of every configuration was extended to 22 positions of the chip's map in this release (section Bump shift study below).
 
-| Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | Status |
-|---|---|---|---|---|---|
-| Size | about 48,000 cells and ten 256 x 64 SRAMs | 48,915 logic and register cells placed beside the ten SRAMs, taps, fill and decaps left out (40,402 synthesized) | 49,346 cells placed | 48,139 cells placed (40,602 synthesized) | met |
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns; 0.909 ns for the grade | setup WNS +60.9 ps (func), +99.7 ps (shift), TNS 0 | setup WNS +13.1 ps (func), +112.5 ps (shift), TNS 0, at 10 % more M1 to M5 capacitance | setup WNS +31.0 ps (func), +65.2 ps (shift), TNS 0, on the late release | met |
-| Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +6.9 ps | hold WNS +8.4 ps | hold WNS +11.0 ps | met |
-| Port budgets | 400 ps in, 450 ps out, 4 ns register port; crossings within one core period | sign-off sdc and slack checks pass, port skew 7.6 ps | sdc and slack checks pass, port skew 7.4 ps | sdc and slack checks pass; crossings bounded by 909 ps, register read path +65.2 ps | met |
-| Lookup latency without contention | at most 9 cycles | 8 cycles (bench figure latency_cycles) | same netlist function | 8 cycles | met |
-| Lookup rate on disjoint banks | 4 per ns; 4.4 for the grade | 4.0 per ns (bench figure lookups_per_ns) | same netlist function | 4.4 per ns | met |
-| Outline | 2.4:1 at 48 % starting utilization; the grade in release 1.0's die | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | same die, pins and SRAM places (LEF byte-equal), 48.03 % | met |
-| SLVT share of cells | at most 32 %, no drive-1 SLVT on the late release | 3.1 % | 1.5 % | 1.2 %, no banned cell | met |
-| Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | 1.94 % on the worse rail | met |
-| Static IR drop with the bump map anywhere over the block | 3 % | 2.37 % (VDD, map moved 37.5 um along the rows), every one of 14 positions under 3 % (run bumps-flow6) | 2.38 % (run bumps-eco6) | 2.47 % (VSS, map moved 14.14 um), every one of 14 positions under 3 % (run bumps-grade) | met |
-| Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | 33.5 ps | met |
-| Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | met |
-| Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | met |
-| Testbench at each grade's core clock | every run passes, every register transfer acknowledged within the specification's least and greatest time (plan, Transfer time) | 12 of 12 runs at 1.0 ns, 100 % line and branch coverage, 30 of 30 mutants caught | 12 of 12 runs on its netlists | 12 of 12 runs at 0.909 ns, 100 % line and branch coverage, 30 of 30 mutants caught | met |
+| Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | 1.0 GHz eight-bank derivative | Status |
+|---|---|---|---|---|---|---|
+| Size | about 48,000 cells and ten 256 x 64 SRAMs; the derivative about 43,500 cells and eight | 48,915 logic and register cells placed beside the ten SRAMs, taps, fill and decaps left out (40,402 synthesized) | 49,346 cells placed | 48,139 cells placed (40,602 synthesized) | 43,057 cells placed beside eight SRAMs (36,744 synthesized) | met |
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns; 0.909 ns for the grade | setup WNS +60.9 ps (func), +99.7 ps (shift), TNS 0 | setup WNS +13.1 ps (func), +112.5 ps (shift), TNS 0, at 10 % more M1 to M5 capacitance | setup WNS +31.0 ps (func), +65.2 ps (shift), TNS 0, on the late release | setup WNS +43.4 ps (func), +95.8 ps (shift), TNS 0, on the late release | met |
+| Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +6.9 ps | hold WNS +8.4 ps | hold WNS +11.0 ps | hold WNS +10.0 ps | met |
+| Port budgets | 400 ps in, 450 ps out, 4 ns register port; crossings within one core period | sign-off sdc and slack checks pass, port skew 7.6 ps | sdc and slack checks pass, port skew 7.4 ps | sdc and slack checks pass; crossings bounded by 909 ps, register read path +65.2 ps | sdc and slack checks pass, port skew 8.7 ps | met |
+| Lookup latency without contention | at most 9 cycles | 8 cycles (bench figure latency_cycles) | same netlist function | 8 cycles | 8 cycles | met |
+| Lookup rate on disjoint banks | 4 per ns; 4.4 for the grade | 4.0 per ns (bench figure lookups_per_ns) | same netlist function | 4.4 per ns | 4.0 per ns on four tables of 2, 2, 1 and 3 banks | met |
+| Outline | 2.4:1 at 48 % starting utilization; the grade in release 1.0's die; the derivative's die at most 25,000 um2 | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | same die, pins and SRAM places (LEF byte-equal), 48.03 % | 2.405, 48.00 %, die 242.84 x 100.98 um (24,522 um2, 14.6 % under release 1.0's) | met |
+| SLVT share of cells | at most 32 %, no drive-1 SLVT on the late release | 3.1 % | 1.5 % | 1.2 %, no banned cell | 1.0 %, no banned cell | met |
+| Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | 1.94 % on the worse rail | VDD 2.40 %, VSS 1.74 % | met |
+| Static IR drop with the chip's bump map anywhere over the block | 3 % | 4.95 % (VSS, bank 0, map moved 37.5 um along and 27.34 um across), over the limit at that one of 22 positions; at most 2.37 % at the other 21 (runs bumps-flow6 and bumps-ext-flow6) | 4.96 % at the same position, at most 2.38 % at the others (runs bumps-eco6 and bumps-ext-eco6) | 5.15 % at the same position, at most 2.47 % at the others (runs bumps-grade and bumps-ext-grade) | 2.89 % (VDD, bank 5, map moved 43.75 um along), every one of 22 positions under 3 % (run derivative-final) | met by the derivative; **missed** by the three ten-bank layouts at one position |
+| Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | 33.5 ps | 30.5 ps | met |
+| Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | 0 | met |
+| Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | not applicable (no frozen database) | met |
+| Testbench at each configuration's core clock | every run passes, every register transfer acknowledged within the specification's least and greatest time (plan, Transfer time) | 12 of 12 runs at 1.0 ns, 100 % line and branch coverage, 30 of 30 mutants caught | 12 of 12 runs on its netlists | 12 of 12 runs at 0.909 ns, 100 % line and branch coverage, 30 of 30 mutants caught | 12 of 12 runs at 1.0 ns with every table on banks 0 to 7, 100 % line and branch coverage, 30 of 30 mutants caught | met |
 
-Release 1.0 is **signed off**: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`); the release runs of commits 357d1a3 and f26286f gave the same verdicts, the second with the corrected bench (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`.
+Release 1.0 is **signed off** by the sign-off command: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing,, and every own check passed on both layouts (`runs/release-1.0.rst`) with the bump shift study of that time; the release runs of commits 357d1a3 and f26286f gave the same verdicts, the second with the corrected bench (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`. The bump shift study over the chip's map, now 22 positions, fails on both at one position (37.5 um along, 27.34 um across): VSS drop 4.95 % on the frozen block and 4.96 % on the ECO, at bank 0 (`runs/bumps-1.2.rst`). Their layouts are kept as released, so that offset under the map is open (see Open below).
 
-The 1.1 GHz grade is **signed off**: its release run gave `SIGNOFF PASS table_xbar_1100: 29 passed` under `--release` with its record check passing, and every own check passed on its layout (`runs/release-1.1.rst`); `signoff run --record` on grade-final gave `SIGNOFF PASS table_xbar_1100: 28 passed` (the record check not applicable) and left every recorded figure as it was. The two release commands, `make signoff RELEASE=1` and `make signoff-1100 RELEASE=1`, ran side by side in a fresh clone and ended on their own with exit 0 after 112 and 108 minutes, their rebuilt layouts byte-equal to the recorded ones. Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only.
+The 1.1 GHz grade is **signed off** by the sign-off command: its release run gave `SIGNOFF PASS table_xbar_1100: 29 passed` under `--release` with its record check passing, and every own check passed on its layout (`runs/release-1.1.rst`); `signoff run --record` on grade-final, with the bench's core clock now at exactly 0.909 ns, gave `SIGNOFF PASS table_xbar_1100: 28 passed` and moved only the workload window (2,850.6 to 4,668.6 ns) and power (72.91 mW, from 72.88), committed as a76d57c. The two release commands, `make signoff RELEASE=1` and `make signoff-1100 RELEASE=1`, ran side by side in a fresh clone and ended on their own with exit 0 after 112 and 108 minutes, their rebuilt layouts byte-equal to the recorded ones. Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study of that time). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only. At the new study position 37.5 um along and 27.34 um across, its VSS drop is 5.15 % at bank 0, over the limit (`runs/bumps-1.2.rst`).
+
+The eight-bank derivative is **signed off** by the sign-off command: `signoff run signoff/table_xbar_8bank.toml --record` on derivative-final gave `SIGNOFF PASS table_xbar_8bank: 28 passed` (`runs/derivative-8bank.rst`). Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks: utilization 48.00 %, densest bin 46.4 % after the first global placement and 54.0 % after placement, 17 scan chains and their shift simulation on its own netlist, SLVT 1.0 % with no banned cell, clock insertion 357 to 409 ps with 51.4 ps of skew over registers and SRAMs, and the bump shift study at all 22 positions under 3 % (worst 2.89 % on VDD). Routed, it has 6,723.2 um2 of cell area and draws 55.9 mW in its workload. Its hand-off views, named `table_xbar_8bank`, and a chip netlist holding one cell of each size are read in `runs/handoff-1.2.rst`. The release run of all three configurations side by side, `make release` in a fresh clone of commit 6db9f73, rebuilt every layout byte-equal to the recorded one; its verdicts are in `runs/release-1.2.rst`.
 
 ![layout of the 1.1 GHz grade](doc/layout-1100.png)
 
 The grade's routed block of run grade-final, drawn the same way (`make picture-1100`): the same die, SRAM places and pins as release 1.0, with the units in the same bands.
+
+![layout of the eight-bank derivative](doc/layout-8bank.png)
+
+The derivative's routed block of run derivative-final, drawn the same way (`make picture-8bank`): four banks along each long edge as two mirrored pairs, the key crossbar in the first pair's channel, the entry queue and merge units in the second's, the west band wider than release 1.0's and the result crossbar to the east.
 
 The bench of release 1.0 failed the grade on one run, `+test=entry +reg_period_ns=1.3`, whose entry acknowledge bound left out the register controller's wait for the previous acknowledge to fall and was loose elsewhere (design review rows B1 to B5). The specification now adds up a register transfer's time from its stated steps (plan, section Transfer time), and the bench checks every register transfer of every run against the least and greatest edge that those steps give, computed from the transfer's own clock edges; with it the run passes at both core clocks, and `make transfer-time-proof` shows the check failing, with its own message, on copies of the RTL and model whose controller starts a cycle late, whose core acknowledge rises a cycle late, whose register domain sees the acknowledge a cycle early, or whose queue head waits a grant cycle longer.
 
@@ -45,17 +51,20 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage, mutants and the four-state reset check of the RTL, then synthesis through global placement with the placement and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the constraints, and the grade's utilization after synthesis |
+| `make ci` | the test command: testbench, coverage, mutants and the four-state reset check of the RTL for release 1.0 and for the derivative, then synthesis through global placement with the placement and floorplan checks, equivalence of the placed netlist with the RTL, the early sign-off of the constraints, and the grade's and the derivative's utilization after synthesis |
 | `make gds` | the layout from synthesis to GDS, one database per stage under `build/table_xbar` |
 | `make signoff` | the layout from a clean checkout, then side by side the frozen block's whole sign-off run with the project's own checks (utilization, density, scan chains, scan shift simulation, SLVT share, clock insertion and skew at registers and SRAMs, and the bump shift study) and the ECO with its sign-off (`make signoff-eco`); `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` judges the release bars |
 | `make eco` | the kit update (banned cells, layer RC and extraction rules written by `flow/kit_update.tcl`) and the ECO of the frozen database by `flow/eco.tcl`, under `build/table_xbar_eco` |
 | `make signoff-eco` | the ECO's sign-off (`signoff/table_xbar_eco.toml`, the same limits with the new extraction rules and a frozen table) and its own checks (banned cells, changed cells, moved macros and pins, the new extraction rules, SLVT share, scan chains and shift, clock tree, bump shift study) |
-| `make check-bumps` | the bump shift study alone: the drop with the bump map moved over the block, one power and drop run of sign-off for each of fourteen positions |
+| `make check-bumps` | the bump shift study alone: the drop with the chip's bump map moved over the block, one power and drop run of sign-off for each of 22 positions, `BUMP_JOBS` at a time (by default from the cores and memory, for four studies side by side) |
 | `make mutant-proof` | outside CI, the proof that the surviving control mutant changes no output, and that the same stuck-at in the first pass does (`runs/mutant_proof.rst`) |
 | `make transfer-time-proof` | outside CI, the bench's twelve runs at 1.0 and 0.909 ns on the RTL and on four copies of the RTL and model with one register transfer timing change alike in both; the unchanged copy must pass every run and each changed copy must fail the transfer time check at both clocks (`runs/release-1.1.rst`) |
 | `make handoff`, `make handoff-eco` | after the matching sign-off run, the hand-off views of the frozen block or of the ECO: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes |
 | `make gds-1100`, `make picture-1100`, `make signoff-1100`, `make handoff-1100` | the same for the 1.1 GHz grade, under `build/table_xbar_1100` with its own design file, constraints and late-release kit files (`flow/table_xbar_1100/config.mk`); `make signoff-1100` runs the grade's sign-off and the project's own checks on it, `RECORD=1` and `RELEASE=1` as above |
 | `make check-utilization-1100` | in CI, the grade's synthesis and its starting utilization in release 1.0's core |
+| `make gds-8bank`, `make picture-8bank`, `make signoff-8bank`, `make handoff-8bank` | the same for the eight-bank derivative, under `build/table_xbar_8bank` with its own design file, constraints, settings and late-release kit files (`flow/table_xbar_8bank/config.mk`) |
+| `make check-utilization-8bank`, `make bench-8bank`, `make reset-xcheck-8bank` | in CI, the derivative's synthesis and starting utilization, and its bench, coverage, mutants and reset check |
+| `make release` | the release run: `make signoff`, `make signoff-1100` and `make signoff-8bank` side by side with `RELEASE=1`, each on its own third of the cores at the router's fixed thread count, with logs in `build/release-*.log` |
 | `make release-floorplan` | writes release 1.0's die, core, SRAM places and pins into the grade's settings from release 1.0's floorplan |
 
 Stages are redone when the content of their inputs changes. `build/` is a working folder and is never committed.
@@ -68,7 +77,7 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | the constraints of the `func` and `shift` modes |
-| `flow/` | the layout flow by stage, with the block's settings in `flow/table_xbar/` |
+| `flow/` | the layout flow by stage, with the block's settings in `flow/table_xbar/`, the grade's in `flow/table_xbar_1100/` and the derivative's in `flow/table_xbar_8bank/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of runs and the records of the runs that decided something |
@@ -76,19 +85,21 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 ## Status
 
-The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. An RTL change from here on needs a reason from a report, a review or a failing test.
+The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. The eight-bank derivative adds only its own top, `rtl/table_xbar_8bank.sv`; every other RTL file is byte-equal to that commit's. An RTL change from here on needs a reason from a report, a review or a failing test.
 
-Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5 and B1 to B5), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, and for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views.
+Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions and hand-off views. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines.
 
 Open:
 
 - the control mutant `u_scheduler.lookup_late[0]` stuck at 0 in the second pass of the grant loop is caught by no test; `make mutant-proof` proves that it changes no output, and the mutant check's own proof of it finishes in some runs (20 of 20 in control logic) and not in others (19 of 20, as in the release run);
 - the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
-- the bump shift study covers one period of positions in steps of a quarter pitch along the rows and a quarter spacing across them, with two constructed worst cases, not every position;
-- the drop assumes the chip's bump map keeps each rail's pads every 50 um along rows about 55 um apart; a sparser map needs the study run again (integration notes);
+- with the chip's bump map moved 37.5 um along and 27.34 um across the rows, the VSS drop of the three ten-bank layouts is 4.95 % (frozen block), 4.96 % (ECO) and 5.15 % (grade) at bank 0, over the 3 % limit, because bank 0's VSS straps then meet a pad only in the middle row; their layouts are kept as released, so their copies must not sit at that offset under the map, and their release commands fail the study's check at that position (`runs/bumps-1.2.rst`);
+- the bump shift study covers one period of positions in eighth steps along the rows at no shift across and quarter steps along at each quarter of a row spacing across, with two constructed worst cases, not every position; of the fourteen earlier positions on the ECO and the grade, the figures are those recorded in 1.1 and were not run again with this release's bench;
+- the drop assumes the chip's bump map as the integration notes give it (rows 54.675 um apart, each rail's pads every 50 um along a row, 16 um pads); another map needs the study run again;
 - the 1.0 GHz ECO's setup slack is 13.1 ps, the smallest margin of release 1.0;
 - the grade's SDC view refers its port budgets to a register clocked up to 11 ps after the mean arrival on sign-off's parasitics (`runs/handoff-1.1.rst`);
-- the transfer time check does not time a register transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, or an entry operation queued while the queue may hold an operation of such a transfer (56 of 6,884 transfers in release 1.0's bench runs and 52 of 7,247 in the grade's, all in the reset runs); each run prints its counts;
-- the bench toggles its clocks every half period rounded to 1 ps, so the grade's core clock runs at 0.910 ns in simulation, not 0.909 ns; the rate figure is counted in cycles and is not affected;
+- the transfer time check does not time a register transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, or an entry operation queued while the queue may hold an operation of such a transfer (56 of 6,884 transfers in release 1.0's sign-off bench runs, 55 of 7,202 in the grade's and 56 of 7,141 in the derivative's, all in the reset runs); each run prints its counts;
+- the derivative's bench checks tables, entry operations, ID and BANK_ROLE for banks at and above the bank count in runs of its own (`absent_banks`, `aliases`), which release 1.0's and the grade's run lists do not hold, since those lists had to stay unchanged; on eight banks, action words 2 and 3 are reached only in way 0, since no legal eight-bank table has four action words in two ways;
+- the derivative's workload reads less key data than release 1.0's, so its power is not a like-for-like comparison with release 1.0's;
 - results depend on the router's thread count (eight in `make`).
