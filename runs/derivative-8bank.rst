@@ -6,6 +6,24 @@ synthesis and outline, the three layout runs, the sign-off run that recorded its
 checks on its layout and its bump shift study. The router ran on eight threads in every run. The layout is
 that of commit 02f3a96, run derivative-final; later commits changed no input of its build.
 
+Testbench
+---------
+
+The bench takes the top and the bank count from the design file's defines (``DUT_TOP``, ``DUT_BANKS``; 10
+and ``table_xbar`` when none is given). Against release 1.1's bench (commit 5f234ed) it changed in
+``tb/table_xbar_tb.sv`` alone, +379 -100 lines in 37 places (commit fb24f16), and then +3 -1 for the time
+precision of the grade's clock (commit 69b2c6a). Every layout, role mask and random draw of the ten-bank runs
+is as before, and the derivative's draws happen only when the bank count is not 10. The twelve runs of
+release 1.0 at 1.0 ns and of the grade at 0.909 ns, run by the simulator outside sign-off with the
+project's bench command line, gave logs equal byte for byte before (commit 5f234ed) and after (commit
+fb24f16) the change; those of release 1.0 stayed equal after commit 69b2c6a, run again from the release
+clone of commit 6db9f73. The derivative's twelve runs put every table on banks 0 to 7, except the run
+``bank_roles,absent_banks``, which maps tables and entry operations onto every bank from 8 to 15 and checks
+them against the model, the ID register and BANK_ROLE. Two new checks, ``absent_banks`` and ``aliases``, were
+added to catch three mutants that survived the first draw on eight banks (a claimed queue head taking part in
+the grant again, an aliased entry command accepted, and a key select steered by a lookup that was not
+granted).
+
 Synthesis and outline
 ---------------------
 
