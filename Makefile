@@ -185,7 +185,9 @@ early: $(BUILD)/4_global_place.odb
 
 # RTL checks: the testbench, its coverage and mutants, and the four-state reset check
 BENCH_OUT ?= build/signoff/$(BLOCK).bench
-bench:
+# A configuration on the late kit release names its extraction rules in its sign-off configuration, which
+# sign-off reads before any check, so those files come first.
+bench: $(KIT_FILES)
 	signoff run signoff/$(BLOCK).toml -j 6 --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
 # the design file's RTL and top, with the SRAM model, the reference model and the check's own bench
