@@ -34,4 +34,8 @@ not sit at that offset under the map. Their release commands (``make signoff REL
 ``make signoff-1100 RELEASE=1``) now run the 22-position study and fail its check at this position.
 
 Of the fourteen earlier cases, the build folders held complete reports for eight of the frozen block's, which
-equal bumps-flow6 row for row, and for none of the ECO's or the grade's; those rows were not run again.
+equal bumps-flow6 row for row, and for none of the ECO's or the grade's; those rows were not run again. For the
+frozen block and the ECO every input of those cases is unchanged (layout, case file and the bench's workload
+log), so their recorded figures stand. The grade's were recorded with its bench clock at 0.910 ns, whose
+workload drew 72.88 mW where it now draws 72.91 mW (0.05 % more), so its earlier figures may read up to about
+that share low.

@@ -26,4 +26,26 @@ eight-bank           d9ce9eba76e8037e...              2888f998f27849fd...
 Verdicts
 --------
 
-RELEASE_VERDICTS
+Each configuration's sign-off under ``--release`` passed with its record check against ``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS table_xbar_8bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks before the bump shift study passed on all four layouts: utilization (48.00 % for
+the block and the derivative, 48.03 % for the grade), density (54.8 %, 54.5 % and 54.0 % after placement),
+scan chains and their shift simulation (17 passed, 0 failed, on each of the four final netlists), SLVT share
+(3.1 %, 1.5 %, 1.2 % and 1.0 %) with no banned instance on the late release, clock insertion and skew
+(43.4 ps over registers and SRAMs on the block, 43.3 ps on the ECO, 51.4 ps on the grade and on the
+derivative), and the
+ECO's own checks of changed cells, macros, pins and extraction rules.
+
+The bump shift studies
+----------------------
+
+RELEASE_BUMPS

@@ -8,7 +8,7 @@ The picture shows the routed block of run flow6-final, drawn from its DEF and GD
 
 ## Targets and results
 
-Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). The eight-bank derivative is the same RTL with `NUM_BANKS` = 8 under its own top, laid out on the late kit release in an outline of its own: run derivative-final, the layout of commit 02f3a96 (`runs/derivative-8bank.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release runs of commits 357d1a3 and f26286f repeated with every record check passing; the grade's come from the release run of commit f26286f (`runs/release-1.1.rst`), except for the testbench, which now runs the grade's core clock at exactly 0.909 ns and whose figures were recorded again by `signoff run --record` on grade-final (commit a76d57c); the derivative's come from its `--record` sign-off run on derivative-final (commit fd5e175) and its own checks on that layout. The bump shift study of every configuration was extended to 22 positions of the chip's map in this release (section Bump shift study below).
+Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the layout of commit a88440a, run flow6-final for the frozen block and eco6-final for its kit-update ECO (`runs/flow6.rst`), signed off again unchanged on a GDS without the SRAM keep-outs' rectangles (runs flow6-gds and eco6-gds at commit b54b579, `runs/flow6-gds.rst`). The 1.1 GHz grade is the same RTL laid out again on the late kit release in release 1.0's outline and pins: run grade-final, the layout of commit b54b579 (`runs/grade-1.1.rst`). The eight-bank derivative is the same RTL with `NUM_BANKS` = 8 under its own top, laid out on the late kit release in an outline of its own: run derivative-final, the layout of commit 02f3a96 (`runs/derivative-8bank.rst`). Release 1.0's figures come from its release run, `make signoff RELEASE=1` in a fresh clone of commit a88440a (`runs/release-1.0.rst`), which the release runs of commits 357d1a3 and f26286f repeated with every record check passing; the grade's come from the release run of commit f26286f (`runs/release-1.1.rst`), except for the testbench, which now runs the grade's core clock at exactly 0.909 ns and whose figures were recorded again by `signoff run --record` on grade-final (commit a76d57c); the derivative's come from its `--record` sign-off run on derivative-final (commit fd5e175) and its own checks on that layout. The release run of commit 6db9f73, `make release` in a fresh clone, rebuilt all four layouts byte-equal and passed every sign-off under `--release` with its record check (`runs/release-1.2.rst`). The bump shift study of every configuration was extended to 22 positions of the chip's map in this release (`runs/bumps-1.2.rst`).
 
 | Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | 1.0 GHz eight-bank derivative | Status |
 |---|---|---|---|---|---|---|
@@ -27,7 +27,7 @@ Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the lay
 | Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | not applicable (no frozen database) | met |
 | Testbench at each configuration's core clock | every run passes, every register transfer acknowledged within the specification's least and greatest time (plan, Transfer time) | 12 of 12 runs at 1.0 ns, 100 % line and branch coverage, 30 of 30 mutants caught | 12 of 12 runs on its netlists | 12 of 12 runs at 0.909 ns, 100 % line and branch coverage, 30 of 30 mutants caught | 12 of 12 runs at 1.0 ns with every table on banks 0 to 7, 100 % line and branch coverage, 30 of 30 mutants caught | met |
 
-Release 1.0 is **signed off** by the sign-off command: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing,, and every own check passed on both layouts (`runs/release-1.0.rst`) with the bump shift study of that time; the release runs of commits 357d1a3 and f26286f gave the same verdicts, the second with the corrected bench (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`. The bump shift study over the chip's map, now 22 positions, fails on both at one position (37.5 um along, 27.34 um across): VSS drop 4.95 % on the frozen block and 4.96 % on the ECO, at bank 0 (`runs/bumps-1.2.rst`). Their layouts are kept as released, so that offset under the map is open (see Open below).
+Release 1.0 is **signed off** by the sign-off command: its release run gave `SIGNOFF PASS table_xbar: 29 passed` and `SIGNOFF PASS table_xbar_eco: 30 passed`, each under `--release` with its record check passing, and every own check passed on both layouts (`runs/release-1.0.rst`) with the bump shift study of that time; the release runs of commits 357d1a3 and f26286f gave the same verdicts, the second with the corrected bench (`runs/release-1.1.rst`). A clean rebuild after the configuration's files became variables gave byte-equal netlists and DEFs and passed both record checks, and after the GDS lost the keep-outs' rectangles on a layer that the layer map does not name, both were signed off again with `--record` (runs flow6-gds and eco6-gds). Routed, the frozen block has 7,446 um2 of cell area and draws 68.8 mW in the workload. The hand-off views of both are read in `runs/handoff-1.0.rst`. The bump shift study over the chip's map, now 22 positions, fails on both at one position (37.5 um along, 27.34 um across): VSS drop 4.95 % on the frozen block and 4.96 % on the ECO, at bank 0 (`runs/bumps-1.2.rst`). Their layouts are kept as released, so that offset under the map is open (see Open below).
 
 The 1.1 GHz grade is **signed off** by the sign-off command: its release run gave `SIGNOFF PASS table_xbar_1100: 29 passed` under `--release` with its record check passing, and every own check passed on its layout (`runs/release-1.1.rst`); `signoff run --record` on grade-final, with the bench's core clock now at exactly 0.909 ns, gave `SIGNOFF PASS table_xbar_1100: 28 passed` and moved only the workload window (2,850.6 to 4,668.6 ns) and power (72.91 mW, from 72.88), committed as a76d57c. The two release commands, `make signoff RELEASE=1` and `make signoff-1100 RELEASE=1`, ran side by side in a fresh clone and ended on their own with exit 0 after 112 and 108 minutes, their rebuilt layouts byte-equal to the recorded ones. Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study of that time). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only. At the new study position 37.5 um along and 27.34 um across, its VSS drop is 5.15 % at bank 0, over the limit (`runs/bumps-1.2.rst`).
 
@@ -95,7 +95,7 @@ Open:
 - the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
 - with the chip's bump map moved 37.5 um along and 27.34 um across the rows, the VSS drop of the three ten-bank layouts is 4.95 % (frozen block), 4.96 % (ECO) and 5.15 % (grade) at bank 0, over the 3 % limit, because bank 0's VSS straps then meet a pad only in the middle row; their layouts are kept as released, so their copies must not sit at that offset under the map, and their release commands fail the study's check at that position (`runs/bumps-1.2.rst`);
-- the bump shift study covers one period of positions in eighth steps along the rows at no shift across and quarter steps along at each quarter of a row spacing across, with two constructed worst cases, not every position; of the fourteen earlier positions on the ECO and the grade, the figures are those recorded in 1.1 and were not run again with this release's bench;
+- the bump shift study covers one period of positions in eighth steps along the rows at no shift across and quarter steps along at each quarter of a row spacing across, with two constructed worst cases, not every position; the grade's fourteen earlier positions were recorded in 1.1 with its bench at 0.910 ns, which drew 0.05 % less power, and were not run again;
 - the drop assumes the chip's bump map as the integration notes give it (rows 54.675 um apart, each rail's pads every 50 um along a row, 16 um pads); another map needs the study run again;
 - the 1.0 GHz ECO's setup slack is 13.1 ps, the smallest margin of release 1.0;
 - the grade's SDC view refers its port budgets to a register clocked up to 11 ps after the mean arrival on sign-off's parasitics (`runs/handoff-1.1.rst`);
