@@ -48,4 +48,18 @@ ECO's own checks of changed cells, macros, pins and extraction rules.
 The bump shift studies
 ----------------------
 
-RELEASE_BUMPS
+Each release command ends with its configuration's bump shift study, now 22 positions at three cases at a
+time. The studies of the frozen block, the ECO and the grade were stopped by hand when they started, about
+50 minutes into the run, after their sign-offs and every other own check had passed: at one of the 22
+positions their layouts are over the limit (``runs/bumps-1.2.rst``), so their commands cannot end with exit 0,
+and their twelve cases at a time would have held the machine until after this session's end. Their commands
+therefore ended with status 2 (``check-bumps`` and ``check-eco-bumps`` stopped). The derivative's study ran
+on its own, and its table equals that of run derivative-final row for row (worst 2.887 % on VDD at 43.75 um
+along, every case under 3 %). ``make signoff-8bank RELEASE=1`` thus ended on its own with exit 0, 2 hours 49
+minutes after the start, with ``SIGNOFF PASS table_xbar_8bank: 29 passed`` and every own check passing.
+``make release`` as a whole ended with status 2 after 2 hours 49 minutes, from the two released commands
+above. Its largest process held 8.9 GB.
+
+Not done in this run: the released configurations' bump studies (see above), so the release commands of
+release 1.0 and the grade have not ended on their own with exit 0 on this release's 22 positions; they
+cannot, while their layouts are kept as released.

@@ -31,7 +31,7 @@ Release 1.0 is **signed off** by the sign-off command: its release run gave `SIG
 
 The 1.1 GHz grade is **signed off** by the sign-off command: its release run gave `SIGNOFF PASS table_xbar_1100: 29 passed` under `--release` with its record check passing, and every own check passed on its layout (`runs/release-1.1.rst`); `signoff run --record` on grade-final, with the bench's core clock now at exactly 0.909 ns, gave `SIGNOFF PASS table_xbar_1100: 28 passed` and moved only the workload window (2,850.6 to 4,668.6 ns) and power (72.91 mW, from 72.88), committed as a76d57c. The two release commands, `make signoff RELEASE=1` and `make signoff-1100 RELEASE=1`, ran side by side in a fresh clone and ended on their own with exit 0 after 112 and 108 minutes, their rebuilt layouts byte-equal to the recorded ones. Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks (utilization 48.03 %, densest bin 54.5 %, scan chains and shift, SLVT and banned cells, clock insertion 278 to 329 ps with 51.4 ps of skew, and the bump shift study of that time). Routed, it has 7,408.6 um2 of cell area and draws 72.9 mW in the workload. Its hand-off views are read in `runs/handoff-1.1.rst`; its LEF is byte-equal to release 1.0's. Paths and power that involve the SRAMs are estimates in both grades, because the SRAM has a typical timing view only. At the new study position 37.5 um along and 27.34 um across, its VSS drop is 5.15 % at bank 0, over the limit (`runs/bumps-1.2.rst`).
 
-The eight-bank derivative is **signed off** by the sign-off command: `signoff run signoff/table_xbar_8bank.toml --record` on derivative-final gave `SIGNOFF PASS table_xbar_8bank: 28 passed` (`runs/derivative-8bank.rst`). Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks: utilization 48.00 %, densest bin 46.4 % after the first global placement and 54.0 % after placement, 17 scan chains and their shift simulation on its own netlist, SLVT 1.0 % with no banned cell, clock insertion 357 to 409 ps with 51.4 ps of skew over registers and SRAMs, and the bump shift study at all 22 positions under 3 % (worst 2.89 % on VDD). Routed, it has 6,723.2 um2 of cell area and draws 55.9 mW in its workload. Its hand-off views, named `table_xbar_8bank`, and a chip netlist holding one cell of each size are read in `runs/handoff-1.2.rst`. The release run of all three configurations side by side, `make release` in a fresh clone of commit 6db9f73, rebuilt every layout byte-equal to the recorded one; its verdicts are in `runs/release-1.2.rst`.
+The eight-bank derivative is **signed off** by the sign-off command: `signoff run signoff/table_xbar_8bank.toml --record` on derivative-final gave `SIGNOFF PASS table_xbar_8bank: 28 passed` (`runs/derivative-8bank.rst`). Its timing, layout, power grid, DRC, LVS, equivalence, constraints, bench, coverage and mutants pass, and so do the project's own checks: utilization 48.00 %, densest bin 46.4 % after the first global placement and 54.0 % after placement, 17 scan chains and their shift simulation on its own netlist, SLVT 1.0 % with no banned cell, clock insertion 357 to 409 ps with 51.4 ps of skew over registers and SRAMs, and the bump shift study at all 22 positions under 3 % (worst 2.89 % on VDD). Routed, it has 6,723.2 um2 of cell area and draws 55.9 mW in its workload. Its hand-off views, named `table_xbar_8bank`, and a chip netlist holding one cell of each size are read in `runs/handoff-1.2.rst`. In the release run of commit 6db9f73 (`make release` in a fresh clone, all three configurations side by side), `make signoff-8bank RELEASE=1` ended on its own with exit 0 after 2 hours 49 minutes: its layout rebuilt byte-equal, `SIGNOFF PASS table_xbar_8bank: 29 passed` under `--release` with its record check, every own check passing and its bump study equal row for row to derivative-final's (`runs/release-1.2.rst`).
 
 ![layout of the 1.1 GHz grade](doc/layout-1100.png)
 
@@ -102,4 +102,5 @@ Open:
 - the transfer time check does not time a register transfer with a core or port reset asserted during it, the first transfer after one that a port reset cut off, or an entry operation queued while the queue may hold an operation of such a transfer (56 of 6,884 transfers in release 1.0's sign-off bench runs, 55 of 7,202 in the grade's and 56 of 7,141 in the derivative's, all in the reset runs); each run prints its counts;
 - the derivative's bench checks tables, entry operations, ID and BANK_ROLE for banks at and above the bank count in runs of its own (`absent_banks`, `aliases`), which release 1.0's and the grade's run lists do not hold, since those lists had to stay unchanged; on eight banks, action words 2 and 3 are reached only in way 0, since no legal eight-bank table has four action words in two ways;
 - the derivative's workload reads less key data than release 1.0's, so its power is not a like-for-like comparison with release 1.0's;
+- in the release run of commit 6db9f73 the release commands of release 1.0 and the grade passed their sign-offs with record checks and every own check but the bump study, which was stopped when it started, because their layouts fail it at one position and its twelve cases at a time would have outrun the working session; `make release` therefore ended with status 2 (`runs/release-1.2.rst`);
 - results depend on the router's thread count (eight in `make`).
