@@ -85,7 +85,7 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 ## Status
 
-The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. The eight-bank derivative adds only its own top, `rtl/table_xbar_8bank.sv`; every other RTL file is byte-equal to that commit's. An RTL change from here on needs a reason from a report, a review or a failing test.
+The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. The eight-bank derivative adds only its own top, `rtl/table_xbar_8bank.sv`; every other RTL file is byte-equal to release 1.1's (commit 5f234ed). An RTL change from here on needs a reason from a report, a review or a failing test.
 
 Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions and hand-off views. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines.
 
