@@ -288,26 +288,36 @@ clean-flow:
 
 # drop with the chip's bump map moved along and across the rows over the finished layout, one power and drop
 # run of sign-off for each case, against the specification's limit
-# The map moves over one period along the rows in eighths with no shift across, and in quarters at each
-# quarter of a row spacing across; the last two cases leave the lone banks uncovered.
-BUMP_SHIFTS ?= 0,0 6.25,0 12.5,0 18.75,0 25,0 31.25,0 37.5,0 43.75,0 0,13.67 12.5,13.67 25,13.67 37.5,13.67 \
-	0,27.34 12.5,27.34 25,27.34 37.5,27.34 0,41.01 12.5,41.01 25,41.01 37.5,41.01 14.14,0 39.14,0
-# a quarter of the cores and of the machine's memory at 3.5 GB a case (2.9 GB measured), for the four studies of
-# the release run side by side; the free memory is not used, since studies that start later would find less
+# The map moves over one period along the rows in eighths at each quarter of a row spacing across. The
+# positions 14.14 and 39.14 um along leave the lone banks uncovered, and are taken at each quarter across too.
+# Around every case above BUMP_REFINE %, the cases at half the step along and across are added, in two rounds.
+BUMP_STEPS ?= --x-steps 8 --y-steps 4
+BUMP_SHIFTS ?= 14.14,0 14.14,13.66875 14.14,27.3375 14.14,41.00625 39.14,0 39.14,13.66875 39.14,27.3375 39.14,41.00625
+BUMP_REFINE ?= 2.5
+# a quarter of the cores and of the machine's memory at 3.5 GB a case (2.9 GB measured), for four studies
+# side by side; the free memory is not used, since studies that start later would find less
 BUMP_JOBS ?= $(shell awk -v cores=$$(nproc) '/^MemTotal/ {jobs = int($$2 / (4 * 3.5 * 1048576)); \
 	if (jobs > int(cores / 4)) jobs = int(cores / 4); print (jobs < 1 ? 1 : jobs)}' /proc/meminfo)
 BUMP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(BLOCK).limits.toml)
 
+# $(call bump_cases,OUT,VARS,LIST) runs the cases that the file LIST names
+bump_cases = xargs -r -P $(BUMP_JOBS) -I{} sh -c 'name=$$(basename {} .toml); \
+	signoff run {} $(2) --only power,ir -j 1 --out $(1)/runs/$$name > $(1)/$$name.log 2>&1; \
+	tail -1 $(1)/$$name.log' < $(3)
+
 # $(call bump_study,LAYOUT,CONFIG,OUT,VARS)
 define bump_study
 	test -f $(1)/8_final.def
-	rm -rf $(3)
-	python3 scripts/bump_shift.py $(1)/8_final.def $(3) --base $(2) $(addprefix --case ,$(BUMP_SHIFTS))
-	ls $(3)/*.toml | xargs -P $(BUMP_JOBS) -I{} sh -c 'name=$$(basename {} .toml); \
-		signoff run {} $(4) --only power,ir -j 1 --out $(3)/runs/$$name > $(3)/$$name.log 2>&1; \
-		tail -1 $(3)/$$name.log'
-	python3 scripts/bump_shift.py $(1)/8_final.def $(3) $(addprefix --case ,$(BUMP_SHIFTS)) \
-		--collect $(BUMP_LIMIT) | tee $(3)/table.txt
+	rm -rf $(3) && mkdir -p $(3)
+	python3 scripts/bump_shift.py $(1)/8_final.def $(3) --base $(2) $(BUMP_STEPS) $(addprefix --case ,$(BUMP_SHIFTS)) > $(3)/cases-0.txt
+	$(call bump_cases,$(3),$(4),$(3)/cases-0.txt)
+	for round in 1 2; do \
+		python3 scripts/bump_shift.py $(1)/8_final.def $(3) --base $(2) $(BUMP_STEPS) --refine $(BUMP_REFINE) \
+			> $(3)/cases-$$round.txt || exit 1; \
+		$(call bump_cases,$(3),$(4),$(3)/cases-$$round.txt); \
+	done
+	python3 scripts/bump_shift.py $(1)/8_final.def $(3) $(BUMP_STEPS) --collect $(BUMP_LIMIT) > $(3)/table.txt; \
+		status=$$?; cat $(3)/table.txt; exit $$status
 endef
 
 check-bumps:
