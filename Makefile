@@ -441,3 +441,92 @@ bench-8bank:
 	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) bench
 reset-xcheck-8bank:
 	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) reset-xcheck
+
+# supply grid ECO of a released ten-bank layout: flow/grid_eco.tcl adds supply metal to the final database of
+# GRID_FROM, into a folder of its own that signoff/GRID_NAME.toml signs off
+GRID_NAME ?= $(BLOCK)_grid
+GRID_FROM ?= $(BUILD)
+GRID_BUILD ?= build/$(GRID_NAME)
+GRID_VARS ?= -D build=$(BUILD) -D grid=$(GRID_BUILD)
+GRID_SIGNOFF_OUT ?= build/signoff/$(GRID_NAME)
+GRID_BANNED ?= $(BANNED_CELLS)
+GRID_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(GRID_BUILD) THREADS=$(THREADS) GRID_START=$(GRID_FROM)/8_final.odb \
+	LAYER_RC=$(LAYER_RC) BANNED_CELLS=$(GRID_BANNED)
+GRID_CHECKS ?= check-utilization check-density check-grid-chains check-grid-slvt check-grid-scan-shift \
+	check-grid-clock-tree check-grid-bumps
+.PHONY: grid signoff-grid-layout handoff-grid-layout check-grid check-grid-cells check-grid-chains check-grid-slvt \
+	check-grid-scan-shift check-grid-clock-tree check-grid-bumps
+
+$(GRID_BUILD)/stamps/grid.sum: $(GRID_FROM)/8_final.odb flow/grid_eco.tcl $(SETTINGS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+$(GRID_BUILD)/8_final.odb: $(GRID_BUILD)/stamps/grid.sum
+	$(GRID_ENV) $(call route_step,flow/grid_eco.tcl) > $(GRID_BUILD)/grid_eco.log 2>&1 || (tail -20 $(GRID_BUILD)/grid_eco.log; exit 1)
+	@grep "^grid eco:" $(GRID_BUILD)/grid_eco.log
+$(GRID_BUILD)/8_final.gds: $(GRID_BUILD)/8_final.odb flow/gds_merge.py
+	python3 flow/gds_merge.py $(PLATFORM_DIR) $(GRID_BUILD)/8_final.def $@
+$(GRID_BUILD)/layout.png: $(GRID_BUILD)/8_final.gds flow/picture.py
+	python3 flow/picture.py $(PLATFORM_DIR) $(GRID_BUILD)/8_final.def $(GRID_BUILD)/8_final.gds $@
+grid: $(GRID_BUILD)/8_final.gds $(GRID_BUILD)/layout.png
+
+signoff-grid-layout: grid
+	status=0; \
+	signoff run signoff/$(GRID_NAME).toml $(GRID_VARS) --out $(GRID_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-grid || status=1; \
+	exit $$status
+
+handoff-grid-layout: grid
+	$(call handoff_views,$(GRID_BUILD),$(GRID_SIGNOFF_OUT))
+
+check-grid: $(GRID_CHECKS)
+
+# $(call grid_check,SCRIPT,LOG)
+grid_check = $(GRID_ENV) CHECK_STAGE=8_final SIGNOFF_OUT=$(GRID_SIGNOFF_OUT) ECO_START=$(ECO_START) KIT_DIR=$(ECO_KIT) \
+	$(call route_step,$(1)) 2>&1 | tee $(2) | grep "^check"; grep -q "^check: PASS" $(2)
+
+# the kit ECO's own check against the frozen database: banned cells, changed cells, macros and pins in place
+check-grid-cells: $(GRID_BUILD)/8_final.odb
+	$(call grid_check,scripts/check_eco.tcl,$(GRID_BUILD)/check_eco.log)
+
+check-grid-chains: $(GRID_BUILD)/8_final.odb
+	$(call grid_check,scripts/check_floorplan.tcl,$(GRID_BUILD)/check_chains.log)
+
+check-grid-slvt: $(GRID_BUILD)/8_final.odb
+	$(call grid_check,scripts/check_slvt.tcl,$(GRID_BUILD)/check_slvt.log)
+
+check-grid-clock-tree: $(GRID_BUILD)/8_final.odb
+	$(call grid_check,scripts/check_clock_tree.tcl,$(GRID_BUILD)/check_clock_tree.log)
+
+check-grid-scan-shift: check-grid-chains
+	tclsh scripts/scan_shift.tcl $(GRID_BUILD)/8_final.v $(GRID_BUILD)/check_chains.log $(GRID_BUILD)/scan_shift $(TOP)
+	$(call simulate,$(GRID_BUILD)/scan_shift/files.f,scan_shift_tb,1) > $(GRID_BUILD)/scan_shift/log.txt 2>&1; \
+	status=$$?; grep "^scan:\|rror" $(GRID_BUILD)/scan_shift/log.txt | tail -20; \
+	test $$status -eq 0 && grep -q "^scan: $$(grep -c "^check: chain" $(GRID_BUILD)/check_chains.log) passed, 0 failed" $(GRID_BUILD)/scan_shift/log.txt
+
+check-grid-bumps: $(GRID_BUILD)/8_final.gds
+	$(call bump_study,$(GRID_BUILD),signoff/$(GRID_NAME).toml,$(GRID_BUILD)/bump_shift,$(GRID_VARS))
+
+# the three grid ECOs of release 1.3: release 1.0's frozen block, its kit ECO and the grade
+ECO_GRID := GRID_NAME=$(BLOCK)_eco_grid GRID_FROM=$(ECO_BUILD) GRID_BANNED=$(ECO_KIT)/banned_cells.txt \
+	GRID_VARS="-D build=$(BUILD) -D eco=$(ECO_BUILD) -D grid=build/$(BLOCK)_eco_grid" \
+	GRID_CHECKS="check-grid-cells check-grid-slvt check-grid-chains check-grid-scan-shift check-grid-clock-tree check-grid-bumps"
+.PHONY: gds-grid signoff-grid handoff-grid gds-eco-grid signoff-eco-grid handoff-eco-grid gds-1100-grid \
+	signoff-1100-grid handoff-1100-grid
+gds-grid:
+	$(MAKE) --no-print-directory grid
+signoff-grid:
+	$(MAKE) --no-print-directory signoff-grid-layout
+handoff-grid:
+	$(MAKE) --no-print-directory handoff-grid-layout
+gds-eco-grid:
+	$(MAKE) --no-print-directory grid $(ECO_GRID)
+signoff-eco-grid:
+	$(MAKE) --no-print-directory signoff-grid-layout $(ECO_GRID)
+handoff-eco-grid:
+	$(MAKE) --no-print-directory handoff-grid-layout $(ECO_GRID)
+gds-1100-grid:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) grid
+signoff-1100-grid:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) signoff-grid-layout
+handoff-1100-grid:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) handoff-grid-layout
