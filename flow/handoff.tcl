@@ -39,6 +39,11 @@ proc sdc_without_drivers {path} {
     return [join $lines \n]
 }
 
+proc lef_microns {dbu} {
+    set text [format %.4f [ord::dbu_to_microns $dbu]]
+    return [string trimright [string trimright $text 0] .]
+}
+
 set ::clock_tree_built 1
 switch $view {
     lef {
@@ -51,6 +56,42 @@ switch $view {
         close $file
         if {![regsub {\n(\s*)(SIZE [^\n]*;)\n} $text "\n\\1ORIGIN 0 0 ;\n\\1\\2\n\\1SYMMETRY X Y ;\n" text]} {
             error "handoff: no SIZE line in the LEF"
+        }
+
+        # supply pins
+        # The chip may land its bumps anywhere over the block, so every M9 strap is a pin of its net over its
+        # whole length, and M9 is blocked only between the straps.
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        set strap_spans {}
+        foreach net_name {VDD VSS} {
+            set rects {}
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                    if {[$box yMin] != [$die yMin] || [$box yMax] != [$die yMax]} {
+                        error "handoff: an M9 shape of $net_name does not run the die's height"
+                    }
+                    lappend rects [list [$box xMin] "        RECT  [lef_microns [$box xMin]] [lef_microns [$box yMin]] [lef_microns [$box xMax]] [lef_microns [$box yMax]] ;"]
+                    lappend strap_spans [list [$box xMin] [$box xMax]]
+                }
+            }
+            if {![llength $rects]} { error "handoff: no M9 strap of $net_name" }
+            set port "      LAYER M9 ;\n[join [lmap rect [lsort -integer -index 0 -unique $rects] { lindex $rect 1 }] \n]"
+            if {![regsub "(\n  PIN $net_name\n\[^\n\]*\n\[^\n\]*\n    PORT\n).*?(\n    END\n  END $net_name\n)" $text "\\1$port\\2" text]} {
+                error "handoff: no port of $net_name in the LEF"
+            }
+        }
+        set openings {}
+        set left [$die xMin]
+        foreach span [lsort -integer -index 0 [lsort -unique $strap_spans]] {
+            lassign $span x0 x1
+            if {$x0 > $left} { lappend openings "     RECT  [lef_microns $left] [lef_microns [$die yMin]] [lef_microns $x0] [lef_microns [$die yMax]] ;" }
+            set left [expr {max($left, $x1)}]
+        }
+        if {$left < [$die xMax]} { lappend openings "     RECT  [lef_microns $left] [lef_microns [$die yMin]] [lef_microns [$die xMax]] [lef_microns [$die yMax]] ;" }
+        if {![regsub "(\n    LAYER M9 ;\n)     RECT \[^\n\]*;(\n  END\n)" $text "\\1[join $openings \n]\\2" text]} {
+            error "handoff: no M9 obstruction in the LEF"
         }
         set file [open $out_dir/$design.lef w]
         puts -nonewline $file $text
