@@ -6,24 +6,27 @@ Integration notes
 Views
 -----
 
-``make handoff`` writes the views of the frozen block under ``build/table_xbar/handoff`` after ``make signoff``, whose extraction gives the parasitics. ``make handoff-eco`` writes those of the ECO database under ``build/table_xbar_eco/handoff`` after its sign-off, with the parasitics of the late kit release's extraction rules. ``make handoff-1100`` writes those of the 1.1 GHz grade under ``build/table_xbar_1100/handoff`` after ``make signoff-1100``, also with the late release's parasitics. ``make handoff-8bank`` writes those of the eight-bank derivative under ``build/table_xbar_8bank/handoff`` after ``make signoff-8bank``, with the late release's parasitics. The views are not committed.
+Release 1.3 hands off release 1.0's frozen block, its ECO and the 1.1 GHz grade with the supply grid ECO (plan, Supply grid ECO of the ten-bank layouts), and the derivative as released. ``make handoff-grid``, ``make handoff-eco-grid`` and ``make handoff-1100-grid`` write the views of the three changed layouts under ``build/table_xbar_grid/handoff``, ``build/table_xbar_eco_grid/handoff`` and ``build/table_xbar_1100_grid/handoff`` after their sign-off (``make signoff-grid``, ``make signoff-eco-grid``, ``make signoff-1100-grid``), whose extraction gives the parasitics, with the late kit release's rules for the last two. ``make handoff-8bank`` writes those of the eight-bank derivative under ``build/table_xbar_8bank/handoff`` after ``make signoff-8bank``. The views of the released start layouts (``make handoff``, ``make handoff-eco``, ``make handoff-1100``) are still built, but are not handed off in release 1.3. The views are not committed.
 
-============================== ============================== =======================================================
-Chip                           Views                          Library names
-============================== ============================== =======================================================
-1.0 GHz, kit before the update frozen block (``handoff``)     ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
-1.0 GHz, late kit release      ECO (``handoff-eco``)          ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
-1.1 GHz, late kit release      grade (``handoff-1100``)       ``table_xbar_1100_SS``, ``_TT``, ``_FF``
-1.0 GHz, late kit, eight banks derivative (``handoff-8bank``) ``table_xbar_8bank_SS``, ``_TT``, ``_FF``
-============================== ============================== =======================================================
+============================== ====================================== =======================================================
+Chip                           Views                                  Library names
+============================== ====================================== =======================================================
+1.0 GHz, kit before the update frozen block with the grid ECO         ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
+                               (``handoff-grid``)
+1.0 GHz, late kit release      ECO with the grid ECO                  ``table_xbar_SS``, ``table_xbar_TT``, ``table_xbar_FF``
+                               (``handoff-eco-grid``)
+1.1 GHz, late kit release      grade with the grid ECO                ``table_xbar_1100_SS``, ``_TT``, ``_FF``
+                               (``handoff-1100-grid``)
+1.0 GHz, late kit, eight banks derivative (``handoff-8bank``)         ``table_xbar_8bank_SS``, ``_TT``, ``_FF``
+============================== ====================================== =======================================================
 
-The first three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal, since every layer is blocked over the die: the grade drops into a 1.0 GHz chip's floorplan unchanged. Their cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The derivative's cell is ``table_xbar_8bank`` in every view (GDS top cell, LEF macro, Liberty cell, netlist module and SPEF design), with a die of 242.84 x 100.98 um, so a chip can hold both sizes, each linked from its own views. The grade is built and timed on the late kit release alone, and is signed off like release 1.0 (see the README).
+The first three keep release 1.0's outline, pins and SRAM places, and their LEFs are equal: the grade drops into a 1.0 GHz chip's floorplan unchanged. Their cell is ``table_xbar`` in every view, so a chip links the views of one grade only. The derivative's cell is ``table_xbar_8bank`` in every view (GDS top cell, LEF macro, Liberty cell, netlist module and SPEF design), with a die of 242.84 x 100.98 um, so a chip can hold both sizes, each linked from its own views. The grade is built and timed on the late kit release alone, and is signed off like release 1.0 (see the README). The grid ECO changes the GDS, SPEF and Liberty of the three ten-bank layouts, not their netlists. Their LEFs are equal to each other and differ from those of release 1.2 in the supply pins and the M9 obstruction only, since release 1.3's LEF offers every M9 strap as a pin (Supply).
 
 ============== ===================================================================================
 View           Content
 ============== ===================================================================================
 GDS            the routed block with the standard cells merged; the SRAMs are referenced by name
-LEF            the block's abstract, pins on M4 and M6, supply pins on M9, every layer from M1 to M9 blocked over the die
+LEF            the block's abstract, pins on M4 and M6, every M9 strap a supply pin of its net over the die's height, M1 to M8 blocked over the die and M9 between the straps
 Liberty        one timing view of the ``func`` mode for each of the SS, TT and FF corners, each written in its own session without the ports' driving cell, with the die's area
 netlist        the final Verilog netlist with scan inserted
 SPEF           extracted parasitics for each corner (ASAP7 has one set of RC rules, so the files are equal)
