@@ -230,30 +230,57 @@ signoff: gds
 	wait $$eco || status=1; \
 	exit $$status
 
-# The release run: release 1.0 with its ECO, the grade and the derivative side by side under the release bars,
-# each on its own third of the cores. The router keeps its thread count, so each layout repeats exactly.
-# Each writes its log to build/release-NAME.log.
-RELEASE_TARGETS := signoff signoff-1100 signoff-8bank
-.PHONY: release
-release:
+# The release run of release 1.3, in three targets that each end on their own:
+# - release-layouts builds the released start layouts (release 1.0's frozen block and its ECO, the grade and the
+#   derivative) and the three grid ECOs on them, each build on its own share of the cores;
+# - release-signoff signs off what release 1.3 hands off, the three grid ECOs and the derivative, side by side
+#   under the release bars with their record checks, each with its own checks but the bump shift study;
+# - release-bumps runs the bump shift study of the same four layouts side by side, RELEASE_BUMP_JOBS cases each.
+# The start layouts are built, not signed off or studied again. The router keeps its thread count, so each
+# layout repeats exactly. Each target writes one log a layout to build/release-NAME.log.
+RELEASE_SIGNOFF_TARGETS := signoff-grid signoff-eco-grid signoff-1100-grid signoff-8bank
+RELEASE_BUMP_TARGETS := bumps-grid bumps-eco-grid bumps-1100-grid bumps-8bank
+# a quarter of the cores and of the memory at 3.5 GB a case for each of the four studies
+RELEASE_BUMP_JOBS ?= $(BUMP_JOBS)
+# $(call release_side_by_side,TARGETS,VARS) runs the targets side by side, each on its share of the cores
+define release_side_by_side
 	@mkdir -p build
-	share=$$(( $$(nproc) / 3 )); status=0; pids=""; index=0; \
-	for target in $(RELEASE_TARGETS); do \
+	share=$$(( $$(nproc) / $(words $(1)) )); status=0; pids=""; index=0; \
+	for target in $(1); do \
 		first=$$(( index * share )); last=$$(( first + share - 1 )); \
-		$(MAKE) --no-print-directory $$target RELEASE=1 CPUS=$$first-$$last > build/release-$$target.log 2>&1 & \
+		$(MAKE) --no-print-directory $$target $(2) CPUS=$$first-$$last > build/release-$$target.log 2>&1 & \
 		pids="$$pids $$!"; index=$$(( index + 1 )); \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "^SIGNOFF" $(addprefix build/release-,$(addsuffix .log,$(RELEASE_TARGETS))); \
+	for target in $(1); do echo "$$target: $$(grep -h "^SIGNOFF\|^windows\|worst" build/release-$$target.log | tail -1)"; done; \
 	exit $$status
+endef
+.PHONY: release-layouts release-signoff release-bumps bumps-grid bumps-eco-grid bumps-1100-grid bumps-8bank
+release-layouts:
+	$(call release_side_by_side,gds gds-1100 gds-8bank,)
+	$(call release_side_by_side,eco gds-grid gds-1100-grid,)
+	$(call release_side_by_side,gds-eco-grid,)
+release-signoff: release-layouts
+	$(call release_side_by_side,$(RELEASE_SIGNOFF_TARGETS),RELEASE=1 NO_BUMPS=1)
+release-bumps: release-layouts
+	$(call release_side_by_side,$(RELEASE_BUMP_TARGETS),BUMP_JOBS=$(RELEASE_BUMP_JOBS))
+bumps-grid:
+	$(MAKE) --no-print-directory check-grid-bumps
+bumps-eco-grid:
+	$(MAKE) --no-print-directory check-grid-bumps $(ECO_GRID)
+bumps-1100-grid:
+	$(MAKE) --no-print-directory BLOCK=$(GRADE) check-grid-bumps
+bumps-8bank:
+	$(MAKE) --no-print-directory BLOCK=$(DERIVATIVE) check-bumps
 
 signoff-frozen: gds
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-own || status=1; \
+	$(MAKE) --no-print-directory -k $(if $(NO_BUMPS),$(filter-out check-bumps,$(OWN_CHECKS)),check-own) || status=1; \
 	exit $$status
 
-check-own: check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree check-bumps
+OWN_CHECKS := check-utilization check-density check-chains check-slvt check-scan-shift check-clock-tree check-bumps
+check-own: $(OWN_CHECKS)
 
 # $(call router_check,SCRIPT,STAGE,LOG)
 router_check = $(ROUTER_ENV) CHECK_STAGE=$(2) $(call route_step,$(1)) 2>&1 | tee $(3) | grep "^check"; \
@@ -472,7 +499,7 @@ grid: $(GRID_BUILD)/8_final.gds $(GRID_BUILD)/layout.png
 signoff-grid-layout: grid
 	status=0; \
 	signoff run signoff/$(GRID_NAME).toml $(GRID_VARS) --out $(GRID_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-grid || status=1; \
+	$(MAKE) --no-print-directory -k $(if $(NO_BUMPS),$(filter-out check-grid-bumps,$(GRID_CHECKS)),check-grid) || status=1; \
 	exit $$status
 
 handoff-grid-layout: grid
