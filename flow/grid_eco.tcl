@@ -66,7 +66,7 @@ dict for {y spans} $rails {
         set y0 [expr {$y - $rail_width / 2}]
         set y1 [expr {$y + $rail_width / 2}]
         if {![clear_of $left [expr {$y0 - $spacing}] $right [expr {$y1 + $spacing}] $obstacles]} continue
-        lappend joins [list $net_name $left $y0 $right $y1 [lindex $spans [expr {$index - 1}] 1] [lindex $spans $index 2]]
+        lappend joins [list $net_name $left $y0 $right $y1]
     }
 }
 
@@ -89,14 +89,16 @@ foreach net_name {VDD VSS} {
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     set straps [boxes_on $net_name $m9]
     foreach join $joins {
-        lassign $join join_net x0 y0 x1 y1 reach0 reach1
+        lassign $join join_net x0 y0 x1 y1
         if {$join_net ne $net_name} continue
         odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
         incr added
-        # a strap over the join or over its meeting with a rail strap, which had no via there
+        # a strap wholly over the join, which had no via there
+        # A strap across the join's meeting with a rail strap keeps the rail's via as it was: a second array there
+        # would break the cut spacing, and its landing would stand out of the join's end wherever the rail strap
+        # is not in view, which leaves M8 edges of 90 nm beside the rails' 50 nm gaps.
         foreach strap $straps {
-            if {[$strap xMax] <= $x0 || [$strap xMin] >= $x1} continue
-            if {[$strap xMin] < $reach0 || [$strap xMax] > $reach1 || [$strap yMin] > $y0 || [$strap yMax] < $y1} continue
+            if {[$strap xMin] < $x0 || [$strap xMax] > $x1 || [$strap yMin] > $y0 || [$strap yMax] < $y1} continue
             odb::dbSBox_create $swire $via [expr {([$strap xMin] + [$strap xMax]) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
             incr vias
         }
