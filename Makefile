@@ -350,6 +350,15 @@ endef
 check-bumps:
 	$(call bump_study,$(BUILD),signoff/$(BLOCK).toml,$(BUILD)/bump_shift,-D build=$(BUILD))
 
+# setup slack at SS between named groups of cells, on the extraction of the layout's sign-off run in SIGNOFF_OUT
+# (scripts/path_slack.tcl); by default the derivative's compare to merge and merge to action read paths
+PATH_GROUPS ?= compare_to_merge *u_bank.compare_* *u_merge.result_* merge_to_action_read *u_merge.* *u_sram.u_ram
+.PHONY: path-slack
+path-slack: $(BUILD)/8_final.odb
+	PATHS="$(PATH_GROUPS)" $(ROUTER_ENV) CHECK_STAGE=8_final SIGNOFF_OUT=$(SIGNOFF_OUT) $(call route_step,scripts/path_slack.tcl) \
+		> $(BUILD)/path_slack.log 2>&1; status=$$?; grep "^path" $(BUILD)/path_slack.log; \
+		test $$status -eq 0 && test $$(grep -c "^path" $(BUILD)/path_slack.log) -eq $$(( $(words $(PATH_GROUPS)) / 3 + 1 ))
+
 # proofs of mutants against the RTL, outside CI
 # The survivor of the mutant check must be proved equal on the whole block and on the scheduler alone.
 # Sticking the same bit in the first pass drops every late grant of bus 0, so that copy of the scheduler must be

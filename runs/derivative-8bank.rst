@@ -94,14 +94,23 @@ to ``u_entry_queue.count_q[2]``. The worst hold is at FF, from ``key_data[39]`` 
 
 The entry queue and the merge units settled in the north half of the second pair's channel and the middle band
 beside it. The compare to merge path (E4 to E5) and the merge to action read path (E5 to E6) from their new
-places, by the router's estimate after routing at SS:
+places, at SS on sign-off's extraction of this layout (the SPEF of ``signoff run signoff/table_xbar_8bank.toml
+--only parasitics``, which extracts as the record run does), by ``make path-slack BLOCK=table_xbar_8bank
+SIGNOFF_OUT=build/signoff/spef_8bank`` (``scripts/path_slack.tcl``, run on commit 9bca1e6 with the layout of
+commit 02f3a96 rebuilt byte-equal). These slacks replace the router's estimates after routing (+32.5 ps and
++54.2 ps), which the first version of this record gave:
 
 =============================== ======== =====================================================================================
 Path                            Slack    Worst endpoint
 =============================== ======== =====================================================================================
-compare to merge (E4 to E5)     +32.5 ps ``gen_bank[7].u_bank.compare_owner_q[1]`` to ``gen_merge[0].u_merge.result_entry[6]``
-merge to action read (E5 to E6) +54.2 ps ``gen_merge[0].u_merge.result_way[1]`` to bank 0's SRAM address pin
+compare to merge (E4 to E5)     +92.8 ps ``gen_bank[4].u_bank.compare_owner_q[1]`` to ``gen_merge[0].u_merge.result_entry[6]``
+merge to action read (E5 to E6) +72.2 ps ``gen_merge[0].u_merge.result_hit`` to bank 1's SRAM address pin ``addr_in[1]``
 =============================== ======== =====================================================================================
+
+The same script's worst setup slack over all paths in that run is +42.6 ps, against sign-off's +43.4 ps, so its
+figures may read up to about 1 ps low. The script finds its groups by name (``*u_bank.compare_*`` to
+``*u_merge.result_*``, and ``*u_merge.*`` to ``*u_sram.u_ram``) and fails when a group matches no cell, as it
+did on the first patterns tried, which began with ``gen_``.
 
 The project's own checks on the layout
 --------------------------------------
