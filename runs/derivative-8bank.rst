@@ -96,7 +96,7 @@ The entry queue and the merge units settled in the north half of the second pair
 beside it. The compare to merge path (E4 to E5) and the merge to action read path (E5 to E6) from their new
 places, at SS on sign-off's extraction of this layout (the SPEF of ``signoff run signoff/table_xbar_8bank.toml
 --only parasitics``, which extracts as the record run does), by ``make path-slack BLOCK=table_xbar_8bank
-SIGNOFF_OUT=build/signoff/spef_8bank`` (``scripts/path_slack.tcl``, run on commit 9bca1e6 with the layout of
+SIGNOFF_OUT=build/signoff/spef_8bank`` (``scripts/path_slack.tcl``, the target of commit 94cd1c7, with the layout of
 commit 02f3a96 rebuilt byte-equal). These slacks replace the router's estimates after routing (+32.5 ps and
 +54.2 ps), which the first version of this record gave:
 
