@@ -89,3 +89,21 @@ table_xbar_eco_grid,setup_slack_ns,0.013107
 table_xbar_eco_grid,synth_cells,40402
 table_xbar_eco_grid,timed_endpoints,36616
 table_xbar_eco_grid,wire_length_um,730250
+table_xbar_grid,bench_latency_cycles,8
+table_xbar_grid,bench_lookups_per_ns,4
+table_xbar_grid,bench_window_end_ns,5038
+table_xbar_grid,bench_window_start_ns,3038
+table_xbar_grid,cell_area_um2,7445.92
+table_xbar_grid,core_area_um2,27127.4
+table_xbar_grid,die_area_um2,28715.5
+table_xbar_grid,excepted_endpoints,8768
+table_xbar_grid,exceptions,8
+table_xbar_grid,hold_slack_ns,0.00691
+table_xbar_grid,max_delays_ns,1
+table_xbar_grid,outline_aspect,2.40148
+table_xbar_grid,period_ns,1
+table_xbar_grid,power_mw,68.7687
+table_xbar_grid,setup_slack_ns,0.060911
+table_xbar_grid,synth_cells,40402
+table_xbar_grid,timed_endpoints,36616
+table_xbar_grid,wire_length_um,730068
