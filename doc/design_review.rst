@@ -188,17 +188,17 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - serious
      - The draft took the recorded explanation of the 4.95 % case (bank 0's VSS current running about 40 um down three M9 straps to the middle row) as the cause, though the failing case feeds all three straps from a pad 2.5 um below the bank while 0/27.34 um (one strap, same pad) reads 1.63 % and 37.5/13.67 um (all three, pad 14 um further) 1.79 %. A drawing aimed at that path may change nothing.
      - Diagnosis from sign-off's current and voltage maps of the three cases first. It found the solver's mesh of bank 0's straps broken across a 1.5 um via-free stretch at the keep-out edge, where the study's last feed square reached 0.9 um beyond the pad. The study's feeds now lie on the pad, and the grid ECO fills the stretch; each was judged on the three cases, and its timing on the kit ECO's database with the late extraction rules.
-     - ``runs/grid-eco-1.3.rst``: the three cases' maps, the cases again with each fix and on the three released layouts, and the sign-off of ``table_xbar_eco_grid``
+     - ``runs/grid-eco-1.3.rst``: the three cases' maps, the cases again with each fix and on the three released layouts, and the sign-off of ``table_xbar_eco_grid`` (setup +13.1 ps, unchanged)
    * - P2
      - serious
      - The draft had the flow's grid script draw the fix for later builds. That script is an input of every released build, whose DEFs would change, fail their record checks and give each grid ECO a start that already holds the new metal.
      - The grid script stays byte-equal; the drawing lives only in ``flow/grid_eco.tcl``, run on the released final databases.
-     - No input of the released builds' stages changed since commit 6db9f73 (``runs/grid-eco-1.3.rst``); the clean rebuilds of the release run
+     - No input of the released builds' stages changed since commit 6db9f73; the four start layouts rebuilt from a clean build folder to their recorded netlists and DEFs on commit 13637e9 (``runs/grid-eco-1.3.rst``); the release run's rebuild is open
    * - P3
      - serious
      - The draft's sweep dropped the two positions that uncover a lone bank and could step over a narrow peak (1.79, 4.95, 2.08 % over successive quarter steps across at 37.5 um along). The study also fed M9 that the LEF offered the chip only as an obstruction.
      - The study takes one period along in eighths at each quarter across, the lone-bank positions at each quarter across, and the cases at half the step around every case above 2.5 %. The hand-off LEF makes every M9 strap a supply pin over the die's height and blocks M9 only between the straps.
-     - The study's tables of the handed-off layouts (``runs/grid-eco-1.3.rst``, ``runs/derivative-8bank.rst``); the LEF of ``make handoff-grid`` read against the straps
+     - The study's tables of the handed-off layouts (``runs/grid-eco-1.3.rst``), run only in part so far (open, see the README); the LEF of ``make handoff-grid`` read against the straps and against release 1.2's
    * - P4
      - serious
      - The released layouts keep failing the study, their release commands end in it, and seven layouts at 36 or more cases each do not fit the machine side by side or one working session.
@@ -208,4 +208,4 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - serious
      - Sign-off's DRC reads 60 of 297 windows drawn from the top's name and a seed and weighted by signal wiring, so an ECO that adds only supply metal is read in its start's windows, and its joins may lie in none of them.
      - Further seeds until every window with changed M8, M9 or V8 has been read, listed in the record by ``scripts/drc_windows.py``, with M8.S.8 counted before and after in the same windows.
-     - ``runs/grid-eco-1.3.rst``
+     - ``runs/grid-eco-1.3.rst``: 13 of the 26 windows read so far (open, see the README); M8.S.8 rose by 7 to 10 markers in the windows read (a listed miss)

@@ -50,9 +50,15 @@ The block must not be rotated, because its SRAM supply stripes and pins run on M
 Supply
 ------
 
-VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The chip has one bump map for all copies: rows 54.675 um apart, a bump every 25 um along a row with VDD and VSS alternating, so that each rail has a pad every 50 um, the rows staggered by one pitch, so that the nets swap from one row to the next, and 16 um pads. Release 1.0's die is two row spacings tall, and the LEF's supply pins lie on the straps under this map with its rows 27.34 um and 82.01 um from the south edge. The derivative's die is 1.85 row spacings tall, and its supply pins lie under the map at the same rows. A copy can sit under the map at any offset, so the bump shift study (``make check-bumps``) moves the map over the block to 22 positions: over one period along the rows (50 um) in steps of 6.25 um, by a quarter, a half and three quarters of a row spacing across the rows (13.67, 27.34 and 41.01 um) in steps of 12.5 um along, and to 14.14 um and 39.14 um along, where the lone banks are uncovered. Moved half a spacing across, the map has a row over the middle of the die and the other two over its north and south edges, where only half of each pad lies over the die.
+VDD and VSS are fed over the block's M9 straps, which run north-south over the whole die at a 5.8 um pitch with the nets alternating. The chip has one bump map for all copies: rows 54.675 um apart, a bump every 25 um along a row with VDD and VSS alternating, so that each rail has a pad every 50 um, the rows staggered by one pitch, so that the nets swap from one row to the next, and 16 um pads. Release 1.0's die is two row spacings tall, and the derivative's 1.85.
 
-Over the fourteen positions up to a quarter spacing across, the block's own static drop stayed at most 2.37 % per rail (2.38 % on the ECO database, 2.47 % on the 1.1 GHz grade, which draws more) with each SRAM at 3 mW (runs bumps-flow6, bumps-eco6 and bumps-grade). The eight positions at half and three quarters of a spacing across (runs bumps-ext-flow6, bumps-ext-eco6 and bumps-ext-grade) break the 3 % limit on the released layouts at one of them: with the map moved 37.5 um along and 27.34 um across, the drop on VSS reaches 4.95 % at bank 0 (4.96 % on the ECO database, 5.15 % on the grade), whose VSS straps then meet a pad only in the middle row. At the other seven it stayed at most 2.36 % (2.37 % on the ECO database, 2.44 % on the grade). Copies of the ten-bank layouts can therefore not sit anywhere under the map: the chip's floorplan must keep them away from that offset, or their grid must change. The eight-bank derivative, whose supply pins are drawn under the map at no shift with its rows 27.34 um and 82.01 um from the south edge, stayed under the limit at all 22 positions, at most 2.89 % on VDD (map moved 43.75 um along) and 1.93 % on VSS (run derivative-final's study), so its copies may sit anywhere under the map. A sparser map, or pads that reach only some of the straps, needs the study run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
+The LEF of release 1.3 offers the chip every M9 strap as a pin of its net over the die's whole height (45 VDD and 46 VSS shapes on the ten-bank die), and blocks M9 only between the straps; M1 to M8 stay blocked over the die. The chip joins its bumps to the straps under its pads, and the bump shift study feeds exactly that: under each pad, every M9 strap of the pad's net that the pad covers by at least the strap's width, at points half a strap width inside the pad's ends. The LEF therefore offers the chip what the study feeds, and nothing the study does not feed is metal that the LEF hides. The grid ECO of release 1.3 adds no M9, so this holds for the changed layouts too. Release 1.0 to 1.2 handed off LEFs whose supply pins were only the strap pieces under the map at no shift, with the rest of M9 blocked; a chip that read those must take release 1.3's LEF to place copies at other offsets.
+
+A copy can sit under the map at any offset. The bump shift study (``make check-bumps``, and ``make check-grid-bumps`` for the grid ECO layouts) moves the map over one period along the rows (50 um) in eighth steps at each quarter of a row spacing across (0, 13.67, 27.34 and 41.01 um), to 14.14 um and 39.14 um along at each quarter across, where the lone banks are uncovered, and to the cases at half the step around every case above 2.5 %. Each case is one power and drop run of sign-off with each SRAM at 3 mW.
+
+Where copies may sit. Release 1.2's study, with feeds that reached past each pad, read 4.95 to 5.15 % at one position on the three ten-bank layouts; that figure came from the drop solver's network coming apart at a via-free stretch of bank 0's straps, not from the metal, and with the corrected feeds the released layouts read 1.23 to 1.26 % there (run record grid-eco-1.3, Diagnosis). Release 1.3's grid ECO fills those stretches. With the corrected study, the cases run so far on the frozen block with the grid ECO read at most 2.09 % (10 of its 40 base positions), and those on the eight-bank derivative at most 2.98 % on VDD at bank 1 with the map moved 18.75 um along (18 (10 of the 40 base positions and 8 at half the step) cases); no case of either is over 3 %. The study of the kit ECO's and the grade's changed layouts has not run, and neither study is complete, so release 1.3 does not yet show that copies may sit at every offset under the map: until the studies are complete, a chip should take the positions in the run record's tables as the only ones read. Each layout's study ends with a table of every case, and a case over 3 % fails its make target.
+
+A sparser map, or pads that reach only some of the straps, needs the study run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
 
 Clocks and resets
 -----------------

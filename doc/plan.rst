@@ -236,7 +236,7 @@ The block is fed over M9 pins drawn under one assumed bump map: two rows at a qu
 Supply grid ECO of the ten-bank layouts
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.3 hands off release 1.0's frozen block, its kit ECO and the 1.1 GHz grade with one change to their supply grid, made by the script ``flow/grid_eco.tcl`` on each released final database. The rail straps on M8 stop at each SRAM's keep-out, so along the inner edge of every bank row each M9 strap ran 1.5 um (1.7 um on the south row) without a via between the last rail strap and the first SRAM strap. The script gives every rail position that crosses a keep-out clear of the SRAM and of the SRAM's own M8 straps its strap back across the keep-out, 0.22 um wide on the rail's net and position, so that it joins the rail straps on both sides, and puts the rails' via array to M9 under each M9 strap of that net over it. That is three positions at each inner edge of the three keep-out groups of each row, 18 joins and 99 via arrays. Nothing else changes: the cells, the signal wiring on M1 to M7 with its cuts, the supply pins and the flow's grid script, which stays an input of every released build.
+Release 1.3 hands off release 1.0's frozen block, its kit ECO and the 1.1 GHz grade with one change to their supply grid, made by the script ``flow/grid_eco.tcl`` on each released final database. The rail straps on M8 stop at each SRAM's keep-out, so along the inner edge of every bank row each M9 strap ran 1.5 um (1.7 um on the south row) without a via between the last rail strap and the first SRAM strap. The script gives every rail position that crosses a keep-out clear of the SRAM and of the SRAM's own M8 straps its strap back across the keep-out, 0.22 um wide on the rail's net and position, so that it joins the rail straps on both sides, and puts the rails' via array to M9 under each M9 strap of that net wholly over it. That is three positions at each inner edge of the three keep-out groups of each row, 18 joins and 93 via arrays. Nothing else changes: the cells, the signal wiring on M1 to M7 with its cuts, the supply pins and the flow's grid script, which stays an input of every released build.
 
 The change was made for the bump shift study. With the map moved 37.5 um along and 27.34 um across, the study read 4.95 % on VSS at bank 0 of release 1.0, where the drop solver's network of bank 0's three straps came apart across that via-free stretch and the bank's current took a 43 um detour (run record grid-eco-1.3, Diagnosis). The joins leave no stretch of a strap without a via over the logic and the keep-out bands longer than 0.54 um, and carry current sideways along the banks' inner edges.
 

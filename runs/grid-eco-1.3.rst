@@ -103,11 +103,20 @@ The grid ECO
 ``flow/grid_eco.tcl`` runs on each released final database. Every rail position that crosses an SRAM
 keep-out clear of the SRAM and of the SRAM's own M8 straps (with the 0.04 um spacing of M8) gets its 0.22 um M8
 strap back across the keep-out, on the rail's net and position, so that it joins the rail straps on both
-sides, and each M9 strap of that net over it gets the rails' via array (18 cuts). These are the three rail
-positions inside each keep-out's inner band, at each of the three keep-out groups of each row: 18 joins and 99
-via arrays on each of the three layouts. No M9, no via below M8 and no cell changes.
+sides, and each M9 strap of that net that lies wholly over the join gets the rails' via array (18 cuts). These
+are the three rail positions inside each keep-out's inner band, at each of the three keep-out groups of each
+row: 18 joins and 93 via arrays on each of the three layouts. No M9, no via below M8 and no cell changes.
 
-Judged on release 1.0's frozen block with the study's old feeds, so that the failing case is the same input:
+The first drawing (commit d5dd3cc) also put a full via array under the six M9 straps that cross a join's
+meeting with a rail strap, 99 arrays in all. Sign-off's DRC at ``--seed 3`` failed it (run grid-drc-s3-first): 22 V8.S.1-2 markers, where the new array stood beside the rail's own partial array under the
+same strap at another cut offset, and 3 M8.S.5 markers in a window that held the join but not the rail strap
+beyond it, where the new array's landing stood out of the join's end and cut its 0.22 um end edge into two
+edges of 90 nm beside the rails' 50 nm gaps. Neither rule is one that stock blocks break. The drawing of
+commit 9bca1e6 leaves those six straps with the rail's partial array as released; every one of the 93 new
+arrays lies more than 60 nm from every array of the start. Every figure below but the first table's is of this drawing.
+
+The joins were judged on release 1.0's frozen block with the study's old feeds, so that the failing case is
+the same input (first drawing, 99 arrays):
 
 ================= ================ ================ ================================
 Map moved (um)    released VSS     with the joins   worst of the two rails, joined
@@ -121,4 +130,260 @@ With the joins the mesh of bank 0's straps runs through 63.72, 64.26, 64.80 and 
 and the 43.5 um resistor carries 0.65 mA. The joins also carry current sideways along the banks' inner edges,
 which takes 0.26 % off the drop at 0/27.34 and 0.26 % off VDD at 37.5/13.67.
 
-FIXME: sign-off, DRC windows, study tables, timing, hand-off.
+The drawing of commit 9bca1e6 with the corrected feeds, in the study of ``table_xbar_grid`` (worst of the two
+rails, against the released frozen block with the same feeds):
+
+================= ========================== ========================
+Map moved (um)    released, corrected feeds  grid ECO
+================= ========================== ========================
+37.5, 27.34       1.226 % VSS, bank 5        1.212 % VSS, bank 5
+0, 27.34          1.453 % VSS                1.423 % VSS, bank 5
+37.5, 13.67       2.009 % VDD, bank 6        1.778 % VDD, bank 6
+================= ========================== ========================
+
+Sign-off of the changed layouts
+-------------------------------
+
+The four start layouts, release 1.0's frozen block, its kit ECO, the grade and the derivative, were built from
+an empty build folder on commit 13637e9 on a new machine, and their final DEFs (06c742b8..., 0a5c2876...,
+b92b0e2a..., d9ce9eba...) and final netlists (4ffb412f..., bd96456a..., 672b6abe..., 2888f998...) equal release
+1.2's record byte for byte. No input of their stages changed after that commit: later commits changed the grid
+ECO's own script, the Makefile's recipes, scripts of the project's own checks and documents.
+
+Each changed layout was built from clean on commit 9bca1e6 (``make gds-grid``, ``make gds-eco-grid``,
+``make gds-1100-grid``, each after its start layout rebuilt byte-equal to its recorded DEF and netlist) and
+signed off with ``signoff run signoff/NAME.toml ... --record`` at ``-j 2``. Final DEFs (sha256): ``table_xbar_grid`` 56955423b6ac1f3a..., ``table_xbar_eco_grid`` a4e3243014f2d694...,
+``table_xbar_1100_grid`` f061a9c2668297ea....
+
+``table_xbar_eco_grid`` (run eco-grid-final)::
+
+    PASS  frozen       22 of 22 items passed, 538 s
+    PASS  ir           2 of 2 items passed, 2889 s
+            note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 29 pin shapes on M9
+    PASS  slack        42 of 42 items passed, 3103 s
+    PASS  drc          3 of 3 items passed, 7303 s
+            note: the deck ran on 60 of the die's 297 windows; --seed draws others
+            note: 111819 markers lie in 17 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS table_xbar_eco_grid: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``table_xbar_grid`` (run grid-final)::
+
+    PASS  frozen       22 of 22 items passed, 525 s
+    PASS  slack        42 of 42 items passed, 3474 s
+    PASS  ir           2 of 2 items passed, 4566 s
+            note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 29 pin shapes on M9
+    PASS  drc          3 of 3 items passed, 7293 s
+            note: the deck ran on 60 of the die's 297 windows; --seed draws others
+    SIGNOFF PASS table_xbar_grid: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``table_xbar_1100_grid`` (run grade-grid-final): its sign-off run had passed every check group but ``drc``, ``gatesim``, ``mutants`` and the timing-constraint groups when this record was written, and had not ended; it is open.
+
+The frozen table's 22 items report 0 changes each: netlist, placement, base layers, clock tree, ports, pins,
+pin order, outline, and M1 to M7 with V1 to V7. The kit ECO's 13.1 ps of setup margin is unchanged
+(+13.107 ps before and after), and the extraction puts 0.006 % more capacitance on the signal nets (140.088 against 140.079 pF).
+
+Before and after, each against its start (sign-off's figures of the released run and of the run above):
+
+============================== ======================= ======================= =======================
+Figure                         frozen block            kit ECO                 1.1 GHz grade
+============================== ======================= ======================= =======================
+drop at the drawn pins, VDD    0.91 % / 0.903 %        0.91 % / 0.906 %        not finished
+drop at the drawn pins, VSS    1.86 % / 1.697 %        1.86 % / 1.701 %        not finished
+study's worst (see below)      see below               see below               see below
+setup func / shift at SS       +60.9 / +99.7 ps,       +13.1 / +112.5 ps,      not finished
+                               unchanged               unchanged
+hold at FF                     +6.9 ps, unchanged      +8.4 ps, unchanged      not finished
+power in the workload          68.768 / 68.769 mW      69.061 / 69.062 mW      not finished
+signal wire capacitance        130.819 / 130.828 pF    140.079 / 140.088 pF    not finished
+M8 area, each net              11,210.05 / 11,271.85   the same                the same
+                               um2 (+61.80, +0.55 %)
+M9 area, VDD and VSS           8,660.52 and 8,857.35   the same                the same
+                               um2, unchanged
+via arrays M8 to M9, VDD / VSS 7,768 / 8,135, then     the same                the same
+                               7,816 / 8,180
+DRC windows with changed       3 of 26 in the default  4 of 26 in the default  not finished
+shapes read                    draw; see below         draw
+M8.S.8 in the default draw     1,151 / 1,158           see below               not finished
+============================== ======================= ======================= =======================
+
+Figures before the slash are the start's (release 1.0's record and the release runs of the README, the
+capacitance from ``--only parasitics`` runs on the start layouts of this session), after it the changed
+layout's; M8 and M9 areas and via arrays are from ``scripts/supply_area.py`` on the DEFs (overlaps of one net
+counted once).
+
+The project's own checks
+------------------------
+
+On ``table_xbar_grid`` (``make check-grid`` without the study): utilization 48.00 %, densest bin 54.8 %, 17
+scan chains (16 of 504 flops and one of 83) and their shift simulation (17 passed, 0 failed), SLVT 3.1 %
+(1,506 of 48,915 cells), clock insertion at registers 405.3 to 436.5 ps and 43.4 ps of skew over registers
+and SRAMs on the run's parasitics; every check passed.
+
+On ``table_xbar_eco_grid``, the kit ECO's own checks against the frozen database: 0 banned instances, 516 of
+48,097 logic cells changed (1.07 %: 483 resized, 33 moved, 431 added), no macro moved, 0 of 1,708 pins moved,
+SLVT 1.5 % (735 of 49,346) with no banned cell, the 17 chains and their shift simulation (17 passed, 0 failed),
+and clock insertion 408.8 to 440.8 ps with 43.3 ps of skew; every check passed, with the same figures as the
+kit ECO's own database, since the grid ECO changes no cell.
+
+On ``table_xbar_1100_grid`` (``make check-grid BLOCK=table_xbar_1100`` without the study): utilization
+48.03 %, densest bin 54.5 %, the 17 chains and their shift simulation (17 passed, 0 failed), SLVT 1.2 % (562 of
+48,139) with no banned cell, clock insertion at registers 278.2 to 322.0 ps and 51.4 ps of skew over registers
+and SRAMs on the run's parasitics; every check passed.
+
+DRC windows
+-----------
+
+Sign-off's DRC reads 60 of the die's 297 windows of 9.726 x 9.941 um, drawn from the top's name and the seed
+and weighted by signal wiring, which the grid ECO leaves alone; the changed layouts are read in their start's
+windows. The 111 changed shapes (18 joins, 93 via arrays) lie in 26 windows, the same on all three layouts,
+whose M8, M9 and V8 are equal shape for shape (their special nets' M8 and M9 lines have one hash). Windows
+read, by ``scripts/drc_windows.py START_DEF CHANGED_DEF DRC_FOLDERS``, each run ``signoff run
+signoff/NAME.toml ... --only drc --seed N`` with its own ``--out`` on the drawing of commit 9bca1e6:
+
+========== ===================== =============================================================================
+Window     lower left (um)       read by
+========== ===================== =============================================================================
+col 8 r 4  77.81, 39.76          not read
+col 9 r 4  87.53, 39.76          seed 3
+col 10 r 4 97.26, 39.76          seed 3, seed 5
+col 11 r 4 106.99, 39.76         seed 3
+col 12 r 4 116.71, 39.76         not read
+col 13 r 4 126.44, 39.76         not read
+col 14 r 4 136.16, 39.76         not read
+col 15 r 4 145.89, 39.76         not read
+col 17 r 4 165.34, 39.76         grid-final and eco-grid-final (default draw), seed 2
+col 18 r 4 175.07, 39.76         seed 2
+col 19 r 4 184.79, 39.76         not read
+col 20 r 4 194.52, 39.76         not read
+col 21 r 4 204.25, 39.76         not read
+col 8 r 6  77.81, 59.65          seed 3
+col 9 r 6  87.53, 59.65          not read
+col 10 r 6 97.26, 59.65          not read
+col 11 r 6 106.99, 59.65         seed 2
+col 12 r 6 116.71, 59.65         seed 5
+col 13 r 6 126.44, 59.65         eco-grid-final (default draw)
+col 14 r 6 136.16, 59.65         seed 5
+col 15 r 6 145.89, 59.65         not read
+col 17 r 6 165.34, 59.65         grid-final and eco-grid-final (default draw)
+col 18 r 6 175.07, 59.65         seed 2
+col 19 r 6 184.79, 59.65         not read
+col 20 r 6 194.52, 59.65         grid-final and eco-grid-final (default draw)
+col 21 r 6 204.25, 59.65         not read
+========== ===================== =============================================================================
+
+Seeds 2, 3 and 5 ran on ``table_xbar_grid``; every run above passed ``drc`` (0 violations; seed 3 also read
+the windows in which the first drawing failed). 13 of the 26 windows have been read, 11 of them on
+``table_xbar_grid``; 13 are open. Each run reads 60 windows weighted by signal wiring, and these windows, over
+the SRAM keep-outs' inner bands, hold little of it: of 10 seeds tried on this layout, the draws read 0 to 4
+changed windows each (seeds 4, 7 and 10 none new). Seeds 6 and 8 would add columns 9 and 21 of row 6 and
+column 21 of row 4; their runs were stopped unfinished, to leave the cores to the grade's sign-off, and are not counted. The windows read on the frozen
+block's layout hold the same M8, M9 and V8 as the other two layouts, but their signal wiring below differs
+(the ECO's slightly, the grade's wholly), so a window read on one layout is not a read of the others.
+
+M8.S.8, which sign-off counts among the rules that stock blocks break and does not judge, counted in
+``drc/violations.txt`` of runs in the same windows (the same seed on the start and on the changed layout):
+
+============================== ========== ========== =====================================================
+Windows                        before     after      where the new markers lie
+============================== ========== ========== =====================================================
+default draw, frozen block     1,151      1,158      +7: gaps between the joins and the rail straps beside
+                                                     them (0.05 um), and between the SRAM's M8 strap and
+                                                     the lowest join (0.206 um)
+seed 2, frozen block           1,241      1,248      +7, the same kind
+seed 3, frozen block           1,063      1,073      +10, the same kind
+default draw, kit ECO          not finished      1,173
+============================== ========== ========== =====================================================
+
+The count rises, against the requirement that it must not. Every join is a 0.22 um strap at a rail position,
+0.05 um from the strap at the next position, as every rail is over the logic, and M8.S.8 asks 1 um beside any
+M8 edge of 1 um or more: any M8 that fills a band of 1.5 um at the rails' 0.27 um pitch for both nets breaks it.
+This is an open miss of the drawing (see the README). The "before" counts come from runs of the start layouts
+with the same seed (``signoff run signoff/table_xbar.toml --only drc --seed N``), whose windows equal the
+changed layout's run window for window; the default draw's "before" is release 1.0's record of the same
+windows.
+
+Bump shift study
+----------------
+
+Each case is one run of ``signoff run CASE.toml ... --only power,ir -j 1`` with the case's own ``--out``, the
+cases that ``scripts/bump_shift.py`` writes for ``make check-grid-bumps`` (``make check-bumps`` for the
+derivative), and the table is the script's ``--collect 3`` over the cases that have a report. Under the
+machine's load of this session a case took 20 to 30 minutes; with three sign-offs and their DRC runs beside
+them, only part of the study ran before this record was written. The full study of each layout is open: it is
+part of ``make release-bumps`` (see the README).
+
+``table_xbar_grid``, 10 of the 40 base positions (worst of the two rails at each):
+
+::
+
+      dx um   dy um   VDD %   VSS %  worst place
+       0.00    0.00   0.919   1.695  VSS gen_bank[0].u_bank.u_sram.u_ram (89.144, 85.968)
+       6.25    0.00   1.081   2.068  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
+      25.00    0.00   0.945   2.092  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
+      31.25    0.00   1.093   1.600  VSS gen_bank[0].u_bank.u_sram.u_ram (89.144, 85.968)
+      37.50    0.00   2.015   1.562  VDD gen_bank[6].u_bank.u_sram.u_ram (125.864, 23.328)
+      43.75    0.00   1.585   1.553  VDD gen_bank[5].u_bank.u_sram.u_ram (89.144, 23.328)
+       0.00   13.67   1.064   1.833  VSS gen_bank[0].u_bank.u_sram.u_ram (89.144, 85.968)
+      37.50   13.67   1.778   1.686  VDD gen_bank[6].u_bank.u_sram.u_ram (125.864, 23.328)
+       0.00   27.34   0.986   1.423  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
+      37.50   27.34   0.860   1.212  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
+
+``table_xbar_eco_grid`` and ``table_xbar_1100_grid``: no case of this drawing has run. The ECO's grid is the frozen
+block's, and release 1.2's study read the ECO at most 0.01 % above the frozen block at its worst positions;
+the grade draws 6 % more power and read up to 0.2 % above. Neither is a reading of those layouts.
+
+The derivative (layout as released), 18 (10 of the 40 base positions and 8 at half the step) cases:
+
+::
+
+      dx um   dy um   VDD %   VSS %  worst place
+       0.00    0.00   2.389   1.590  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
+       6.25    0.00   2.063   1.908  VDD u_xbar.gen_bank[3].u_bank.u_sram.u_ram (187.856, 77.952)
+      12.50    0.00   2.155   2.093  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+      15.62    0.00   2.164   2.068  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+      18.75    0.00   2.979   1.951  VDD u_xbar.gen_bank[1].u_bank.u_sram.u_ram (132.398, 77.952)
+      21.88    0.00   2.130   2.012  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+      25.00    0.00   2.125   1.884  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+      31.25    0.00   2.295   2.012  VDD u_xbar.gen_bank[7].u_bank.u_sram.u_ram (187.856, 23.328)
+      37.50    0.00   2.402   1.751  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
+      43.75    0.00   2.925   1.619  VDD u_xbar.gen_bank[5].u_bank.u_sram.u_ram (132.398, 23.328)
+      15.62    6.83   2.170   1.875  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+      18.75    6.83   2.953   1.883  VDD u_xbar.gen_bank[1].u_bank.u_sram.u_ram (132.398, 77.952)
+      21.88    6.83   2.145   1.868  VDD u_xbar.gen_bank[3].u_bank.u_sram.u_ram (187.856, 77.952)
+       0.00   13.67   2.173   1.649  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
+       6.25   13.67   2.132   1.893  VDD u_xbar.gen_bank[3].u_bank.u_sram.u_ram (187.856, 77.952)
+      40.62   47.84   2.109   1.842  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+      43.75   47.84   2.858   1.845  VDD u_xbar.gen_bank[1].u_bank.u_sram.u_ram (132.398, 77.952)
+      46.88   47.84   2.075   1.846  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
+
+The derivative's worst so far is 2.979 % on VDD at bank 1, map moved 18.75 um along, under the 3 % limit. It is
+a narrow peak: 3.125 um either side along it reads 2.13 to 2.16 %, and half a step across 2.953 %; the same
+shape repeats 25 um along (2.925 % at 43.75 um, bank 5). Its cause has not been read from the maps. If, like the
+4.95 % case, it comes from a feed at a via-free stretch of a strap, the derivative has the same stretches and
+no grid ECO. No case of the derivative is over 3 %, so its layout stays as released; its study is incomplete.
+
+Hand-off views
+--------------
+
+``make handoff-grid`` and ``make handoff-eco-grid`` wrote the views of grid-final and eco-grid-final with the
+parasitics of those runs; ``make handoff`` and ``make handoff-eco``, with ``SIGNOFF_OUT`` at ``--only
+parasitics`` runs of the start layouts, wrote the start layouts' views with the same scripts. A short script
+kept outside the project read each changed view against its start's (every line of the Liberty, LEF, netlist
+and SDC files; of the GDS its shapes per layer; of the SPEF its net count and total capacitance), and the LEF
+also against the one that release 1.0 to 1.2 handed off (written from the start by the hand-off script of
+commit d5dd3cc):
+
+- netlist and both SDC views: byte-equal to the start's, on both layouts;
+- GDS: top cell ``table_xbar``; only M8 (+111 shapes: 18 joins and 93 via landings), V8 (+1,674 cuts, 93
+  arrays of 18) and M9 (+93 via landings) differ;
+- LEF: byte-equal between the changed layout and its start (the grid ECO adds no M9), and equal between the
+  two layouts; against release 1.2's LEF, the supply pins are every M9 strap over the die's height (45 VDD
+  and 46 VSS rectangles, against 31 and 30 rectangles on the strap pieces under the map at no
+  shift) and M9 is blocked only
+  between the straps (90 rectangles, against one over the die); size, signal pins and M1 to M8 are the same;
+- Liberty SS, TT and FF: the same 3,408 arcs and line count; 43 to 50 lines of about 124,000 differ, in values
+  only, by at most 0.14 ps (0.16 %), from the signal nets' extra capacitance to the new M8;
+- SPEF: the same nets (50,133 on the frozen block, 50,564 on the ECO); total capacitance 0.006 % higher
+  (130.828 against 130.819 pF, and 140.088 against 140.079 pF).
+
+The grade's changed layout's views were not read, since its sign-off run had not ended.

@@ -34,3 +34,6 @@ grade-final,b54b579,8_final,18.51,0.00,11.95,0,0,27127.4,7408.6,48139,1612,97.8
 derivative-run1,c7b208a,5_place,,,,,,23055.1,,,,
 derivative-run2,c7b208a+,5_place,,,,,,23055.1,,,,
 derivative-final,02f3a96,8_final,27.50,0.00,10.89,0,0,23055.1,6723.2,43057,2366,162.3
+grid-final,9bca1e6,8_final,,,,,,27127.4,7445.9,48915,3381,228.1
+eco-grid-final,9bca1e6,8_final,,,,,,27127.4,7490.7,49346,3489,236.3
+grade-grid-final,9bca1e6,8_final,,,,,,27127.4,7408.6,48139,1612,97.8

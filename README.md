@@ -21,7 +21,7 @@ Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the lay
 | Outline | 2.4:1 at 48 % starting utilization; the grade in release 1.0's die; the derivative's die at most 25,000 um2 | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | same die, pins and SRAM places (LEF byte-equal), 48.03 % | 2.405, 48.00 %, die 242.84 x 100.98 um (24,522 um2, 14.6 % under release 1.0's) | met |
 | SLVT share of cells | at most 32 %, no drive-1 SLVT on the late release | 3.1 % | 1.5 % | 1.2 %, no banned cell | 1.0 %, no banned cell | met |
 | Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | 1.94 % on the worse rail | VDD 2.40 %, VSS 1.74 % | met |
-| Static IR drop with the chip's bump map anywhere over the block | 3 % | 4.95 % (VSS, bank 0, map moved 37.5 um along and 27.34 um across), over the limit at that one of 22 positions; at most 2.37 % at the other 21 (runs bumps-flow6 and bumps-ext-flow6) | 4.96 % at the same position, at most 2.38 % at the others (runs bumps-eco6 and bumps-ext-eco6) | 5.15 % at the same position, at most 2.47 % at the others (runs bumps-grade and bumps-ext-grade) | 2.89 % (VDD, bank 5, map moved 43.75 um along), every one of 22 positions under 3 % (run derivative-final) | met by the derivative; **missed** by the three ten-bank layouts at one position |
+| Static IR drop with the chip's bump map anywhere over the block | 3 % | 4.95 % in release 1.2's study (VSS, bank 0, map moved 37.5 um along and 27.34 um across), at most 2.37 % at its other 21 positions (runs bumps-flow6 and bumps-ext-flow6); that study's feeds were wrong at that position, and with the corrected feeds it reads 1.226 % there (release 1.3, `runs/grid-eco-1.3.rst`); the corrected study was not run on the released layout | 4.96 % in release 1.2's study, 1.227 % at that position with the corrected feeds | 5.15 % in release 1.2's study, 1.261 % at that position with the corrected feeds | with the corrected feeds, at most 2.98 % (VDD, bank 1, map moved 18.75 um along) at the 18 (10 of the 40 base positions and 8 at half the step) cases run so far, none over 3 % | superseded for the ten-bank layouts by release 1.3's grid ECO (below); **open** for the derivative: corrected study incomplete |
 | Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | 33.5 ps | 30.5 ps | met |
 | Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | 0 | met |
 | Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | not applicable (no frozen database) | met |
@@ -42,6 +42,25 @@ The grade's routed block of run grade-final, drawn the same way (`make picture-1
 The derivative's routed block of run derivative-final, drawn the same way (`make picture-8bank`): four banks along each long edge as two mirrored pairs, the key crossbar in the first pair's channel, the entry queue and merge units in the second's, the west band wider than release 1.0's and the result crossbar to the east.
 
 The bench of release 1.0 failed the grade on one run, `+test=entry +reg_period_ns=1.3`, whose entry acknowledge bound left out the register controller's wait for the previous acknowledge to fall and was loose elsewhere (design review rows B1 to B5). The specification now adds up a register transfer's time from its stated steps (plan, section Transfer time), and the bench checks every register transfer of every run against the least and greatest edge that those steps give, computed from the transfer's own clock edges; with it the run passes at both core clocks, and `make transfer-time-proof` shows the check failing, with its own message, on copies of the RTL and model whose controller starts a cycle late, whose core acknowledge rises a cycle late, whose register domain sees the acknowledge a cycle early, or whose queue head waits a grant cycle longer.
+
+## Release 1.3: the supply grid ECO of the ten-bank layouts
+
+Release 1.2's bump shift study read 4.95 % of VSS drop at bank 0 of release 1.0's frozen block (4.96 % on its ECO, 5.15 % on the grade) with the chip's bump map moved 37.5 um along and 27.34 um across. Sign-off's current map showed the cause (`runs/grid-eco-1.3.rst`, Diagnosis): the study fed each M9 strap to 0.9 um beyond the pad, and where that feed square ended inside a 1.5 um stretch of strap without a via at bank 0's keep-out edge, the drop solver's network of the strap came apart and the bank's current took a 43 um detour through one resistor. The study now feeds points half a strap width inside each pad, which alone gives 1.226 % at that position on the released frozen block (1.227 % on the ECO, 1.261 % on the grade), and takes more positions (plan, Supply grid ECO of the ten-bank layouts). The grid ECO, `flow/grid_eco.tcl` on each released final database, fills the via-free stretches of the three ten-bank layouts with 18 M8 joins across the SRAM keep-outs and 93 via arrays to M9, and changes nothing else; every input of the released builds is byte-equal to release 1.2's. Release 1.3 hands off the three changed layouts and the derivative as released. Figures from the runs of commit 9bca1e6's drawing (runs grid-final, eco-grid-final and grade-grid-final):
+
+| Target | Limit | frozen block with the grid ECO (`table_xbar_grid`) | kit ECO with the grid ECO (`table_xbar_eco_grid`) | 1.1 GHz grade with the grid ECO (`table_xbar_1100_grid`) | Status |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS table_xbar_grid: 29 passed` (`--record`) | `SIGNOFF PASS table_xbar_eco_grid: 29 passed` (`--record`) | the run of `signoff run signoff/table_xbar_1100_grid.toml --record` had not finished | **open** for the grade |
+| Frozen against the released final DEF | netlist, placement, base layers, clock tree, ports, pins, pin order, outline, M1 to M7 with their cuts | 22 of 22 items, 0 changes | 22 of 22 items, 0 changes | not finished | not finished |
+| Setup at SS / hold at FF | 0 ps | +60.9 (func), +99.7 (shift) / +6.9 ps, as released | +13.1 (func), +112.5 (shift) / +8.4 ps, as released | not finished | not finished |
+| Static IR drop at the drawn pins, each SRAM at 3 mW | 3 % | VDD 0.90 %, VSS 1.70 % (1.86 % released) | VDD 0.91 %, VSS 1.70 % (1.86 % released) | not finished | met |
+| Static IR drop with the chip's bump map anywhere over the block | 3 % | at most 2.09 % (VSS, bank 5, map moved 25 um along) at the 10 positions run of 40; the failing position of release 1.2 reads 1.21 % | not run on this drawing | not run on this drawing | **open**: study incomplete |
+| Supply metal | M8, M9 and V8 only | M8 +61.8 um2 a net (+0.55 %), M9 unchanged, +48 VDD and +45 VSS via arrays | the same | the same | met |
+| Power in the workload | | 68.77 mW (68.77 released) | 69.06 mW (69.06 released) | not finished | |
+| DRC in every window that holds a changed shape | every one of 26 read | 11 of 26 read (default draw, seeds 2, 3, 5), all passing | 4 of 26 in its default draw | not finished | **open**: 13 windows unread |
+| M8.S.8 in the same windows | must not rise | 1,151 to 1,158 (default draw), 1,241 to 1,248 (seed 2), 1,063 to 1,073 (seed 3) | 1,173 after, not finished before (default draw) | not finished | **missed** |
+| Kit ECO's own checks | | | 0 banned cells, 1.07 % of logic cells changed, no macro or pin moved, SLVT 1.5 %, 17 chains and shift, clock skew 43.3 ps | | met |
+
+Release 1.3 is **not signed off as a release**: the grade's changed layout has no finished sign-off run yet, and the items below are open. The frozen block's and the kit ECO's changed layouts each gave SIGNOFF PASS with `--record`, the `[frozen]` check among the 29 passed, and every project check but the bump study passed on them (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 13 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run from a fresh clone (`make release-layouts`, `make release-signoff`, `make release-bumps`), which has not run. The hand-off views of the two signed-off changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.14 ps) and SPEF (0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
 
 ## Tools
 
@@ -64,7 +83,9 @@ The project needs the sign-off command `signoff`, and tools for synthesis, place
 | `make check-utilization-1100` | in CI, the grade's synthesis and its starting utilization in release 1.0's core |
 | `make gds-8bank`, `make picture-8bank`, `make signoff-8bank`, `make handoff-8bank` | the same for the eight-bank derivative, under `build/table_xbar_8bank` with its own design file, constraints, settings and late-release kit files (`flow/table_xbar_8bank/config.mk`) |
 | `make check-utilization-8bank`, `make bench-8bank`, `make reset-xcheck-8bank` | in CI, the derivative's synthesis and starting utilization, and its bench, coverage, mutants and reset check |
-| `make release` | the release run: `make signoff`, `make signoff-1100` and `make signoff-8bank` side by side with `RELEASE=1`, each on its own third of the cores at the router's fixed thread count, with logs in `build/release-*.log` |
+| `make release-layouts`, `make release-signoff`, `make release-bumps` | release 1.3's release run, three targets that each end on their own: the four released start layouts and the three grid ECOs built, each on its share of the cores; the three grid ECOs and the derivative signed off side by side under `RELEASE=1` with their own checks but the bump study; and their four bump shift studies side by side, `RELEASE_BUMP_JOBS` cases each. Logs in `build/release-*.log` |
+| `make gds-grid`, `make signoff-grid`, `make handoff-grid` | the grid ECO of release 1.0's frozen block (`flow/grid_eco.tcl`) under `build/table_xbar_grid`, its sign-off (`signoff/table_xbar_grid.toml`) with its own checks and bump study, and its hand-off views; `-eco-grid` and `-1100-grid` do the same for the kit ECO and the grade (`check-grid-cells` adds the kit ECO's own checks) |
+| `make path-slack` | setup slack at SS between named groups of cells on a sign-off run's extraction (`SIGNOFF_OUT`), by default the derivative's compare to merge and merge to action read paths |
 | `make release-floorplan` | writes release 1.0's die, core, SRAM places and pins into the grade's settings from release 1.0's floorplan |
 
 Stages are redone when the content of their inputs changes. `build/` is a working folder and is never committed.
@@ -87,15 +108,18 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. The eight-bank derivative adds only its own top, `rtl/table_xbar_8bank.sv`; every other RTL file is byte-equal to release 1.1's (commit 5f234ed). An RTL change from here on needs a reason from a report, a review or a failing test.
 
-Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop wherever the chip's bumps land, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions and hand-off views. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines.
+Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop at the drawn pins, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions with the feeds of that time and hand-off views; for release 1.3, the diagnosis of release 1.2's 4.95 % case, the corrected bump shift study seen to fail on a bad input, the grid ECO of the three ten-bank layouts with the sign-off of the frozen block's and the kit ECO's changed layouts, their own checks and hand-off views, the derivative's compare to merge and merge to action read slacks on sign-off's extraction, and the LEF that offers every M9 strap as a supply pin. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines.
 
 Open:
 
 - the control mutant `u_scheduler.lookup_late[0]` stuck at 0 in the second pass of the grant loop is caught by no test; `make mutant-proof` proves that it changes no output, and the mutant check's own proof of it finishes in some runs (20 of 20 in control logic) and not in others (19 of 20, as in the release run);
 - the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
-- with the chip's bump map moved 37.5 um along and 27.34 um across the rows, the VSS drop of the three ten-bank layouts is 4.95 % (frozen block), 4.96 % (ECO) and 5.15 % (grade) at bank 0, over the 3 % limit, because bank 0's VSS straps then meet a pad only in the middle row; their layouts are kept as released, so their copies must not sit at that offset under the map, and their release commands fail the study's check at that position (`runs/bumps-1.2.rst`);
-- the bump shift study covers one period of positions in eighth steps along the rows at no shift across and quarter steps along at each quarter of a row spacing across, with two constructed worst cases, not every position; the grade's fourteen earlier positions were recorded in 1.1 with its bench at 0.910 ns, which drew 0.05 % less power, and were not run again;
+- release 1.2's study read 4.95 to 5.15 % of VSS drop on the three ten-bank layouts at one position, because its feed squares reached past the pad into a via-free stretch; with the corrected feeds the released layouts read 1.23 to 1.26 % there, but the corrected study has not been run on the released layouts, which release 1.3 replaces with the grid ECO
+- the corrected bump shift study (32 positions, 8 lone-bank positions and the cases at half the step around every case above 2.5 %) has run only in part: 10 of 40 base positions on `table_xbar_grid` (worst 2.09 %), none on `table_xbar_eco_grid` and `table_xbar_1100_grid`, and 18 (10 of the 40 base positions and 8 at half the step) cases on the derivative (worst 2.98 % on VDD at bank 1, a narrow peak whose cause has not been read from the maps); where copies may sit is therefore not yet shown for any layout of release 1.3
+- sign-off's DRC has read 13 of the 26 windows that hold a changed M8, M9 or V8 shape (11 on `table_xbar_grid`); the other 13 are open, since each seed's draw of 60 windows weighted by signal wiring reads 0 to 4 of them
+- the grid ECO's joins raise the kit's M8.S.8 count in the windows read (1,151 to 1,158 in the default draw, +7 and +10 at seeds 2 and 3), which the requirements say must not rise: any M8 join at the rails' 0.27 um pitch stands 0.05 um from its neighbours, and M8.S.8 asks 1 um; sign-off does not judge the rule (stock blocks break it), and no drawing that fills the via-free stretches without it was found
+- release 1.3's release run (`make release-layouts`, `make release-signoff`, `make release-bumps` in a fresh clone) has not run
 - the drop assumes the chip's bump map as the integration notes give it (rows 54.675 um apart, each rail's pads every 50 um along a row, 16 um pads); another map needs the study run again;
 - the 1.0 GHz ECO's setup slack is 13.1 ps, the smallest margin of release 1.0;
 - the grade's SDC view refers its port budgets to a register clocked up to 11 ps after the mean arrival on sign-off's parasitics (`runs/handoff-1.1.rst`);
