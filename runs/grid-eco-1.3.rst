@@ -291,7 +291,7 @@ default draw, frozen block     1,151      1,158      +7: gaps between the joins 
                                                      the lowest join (0.206 um)
 seed 2, frozen block           1,241      1,248      +7, the same kind
 seed 3, frozen block           1,063      1,073      +10, the same kind
-default draw, kit ECO          not run    1,173
+default draw, kit ECO          1,163      1,173
 ============================== ========== ========== =====================================================
 
 The count rises, against the requirement that it must not. Every join is a 0.22 um strap at a rail position,
