@@ -312,13 +312,15 @@ machine's load of this session a case took 20 to 30 minutes; with three sign-off
 them, only part of the study ran before this record was written. The full study of each layout is open: it is
 part of ``make release-bumps`` (see the README).
 
-``table_xbar_grid``, 10 of the 40 base positions (worst of the two rails at each):
+``table_xbar_grid``, 12 of the 40 base positions (worst of the two rails at each):
 
 ::
 
       dx um   dy um   VDD %   VSS %  worst place
        0.00    0.00   0.919   1.695  VSS gen_bank[0].u_bank.u_sram.u_ram (89.144, 85.968)
        6.25    0.00   1.081   2.068  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
+      12.50    0.00   2.137   1.924  VDD gen_bank[1].u_bank.u_sram.u_ram (125.864, 86.352)
+      18.75    0.00   1.385   1.915  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
       25.00    0.00   0.945   2.092  VSS gen_bank[5].u_bank.u_sram.u_ram (89.144, 22.944)
       31.25    0.00   1.093   1.600  VSS gen_bank[0].u_bank.u_sram.u_ram (89.144, 85.968)
       37.50    0.00   2.015   1.562  VDD gen_bank[6].u_bank.u_sram.u_ram (125.864, 23.328)
@@ -332,7 +334,7 @@ part of ``make release-bumps`` (see the README).
 block's, and release 1.2's study read the ECO at most 0.01 % above the frozen block at its worst positions;
 the grade draws 6 % more power and read up to 0.2 % above. Neither is a reading of those layouts.
 
-The derivative (layout as released), 18 (10 of the 40 base positions and 8 at half the step) cases:
+The derivative (layout as released), 19 (10 of the 40 base positions and 9 at half the step) cases:
 
 ::
 
@@ -346,6 +348,7 @@ The derivative (layout as released), 18 (10 of the 40 base positions and 8 at ha
       25.00    0.00   2.125   1.884  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
       31.25    0.00   2.295   2.012  VDD u_xbar.gen_bank[7].u_bank.u_sram.u_ram (187.856, 23.328)
       37.50    0.00   2.402   1.751  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
+      40.62    0.00   2.447   1.627  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
       43.75    0.00   2.925   1.619  VDD u_xbar.gen_bank[5].u_bank.u_sram.u_ram (132.398, 23.328)
       15.62    6.83   2.170   1.875  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
       18.75    6.83   2.953   1.883  VDD u_xbar.gen_bank[1].u_bank.u_sram.u_ram (132.398, 77.952)
