@@ -53,7 +53,7 @@ Release 1.2's bump shift study read 4.95 % of VSS drop at bank 0 of release 1.0'
 | Frozen against the released final DEF | netlist, placement, base layers, clock tree, ports, pins, pin order, outline, M1 to M7 with their cuts | 22 of 22 items, 0 changes | 22 of 22 items, 0 changes | not finished | met for two of three |
 | Setup at SS / hold at FF | 0 ps | +60.9 (func), +99.7 (shift) / +6.9 ps, as released | +13.1 (func), +112.5 (shift) / +8.4 ps, as released | not finished | met for two of three |
 | Static IR drop at the drawn pins, each SRAM at 3 mW | 3 % | VDD 0.90 %, VSS 1.70 % (1.86 % released) | VDD 0.91 %, VSS 1.70 % (1.86 % released) | not finished | met |
-| Static IR drop with the chip's bump map anywhere over the block | 3 % | at most 2.09 % (VSS, bank 5, map moved 25 um along) at the 12 positions run of 40; the failing position of release 1.2 reads 1.21 % | not run on this drawing | not run on this drawing | **open**: study incomplete |
+| Static IR drop with the chip's bump map anywhere over the block | 3 % | at most 2.14 % (VDD, bank 1, map moved 12.5 um along and 0 um across) at the 12 positions run of 40; the failing position of release 1.2 reads 1.21 % | not run on this drawing | not run on this drawing | **open**: study incomplete |
 | Supply metal | M8, M9 and V8 only | M8 +61.8 um2 a net (+0.55 %), M9 unchanged, +48 VDD and +45 VSS via arrays | the same | the same | met |
 | Power in the workload | | 68.77 mW (68.77 released) | 69.06 mW (69.06 released) | not finished | |
 | DRC in every window that holds a changed shape | every one of 26 read | 11 of 26 read (default draw, seeds 2, 3, 5), all passing | 4 of 26 in its default draw | not finished | **open**: 13 windows unread |
@@ -116,7 +116,7 @@ Open:
 - the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
 - release 1.2's study read 4.95 to 5.15 % of VSS drop on the three ten-bank layouts at one position, because its feed squares reached past the pad into a via-free stretch; with the corrected feeds the released layouts read 1.23 to 1.26 % there, but the corrected study has not been run on the released layouts, which release 1.3 replaces with the grid ECO
-- the corrected bump shift study (32 positions, 8 lone-bank positions and the cases at half the step around every case above 2.5 %) has run only in part: 12 of 40 base positions on `table_xbar_grid` (worst 2.09 %), none on `table_xbar_eco_grid` and `table_xbar_1100_grid`, and 19 (10 of the 40 base positions and 9 at half the step) cases on the derivative (worst 2.98 % on VDD at bank 1, a narrow peak whose cause has not been read from the maps); where copies may sit is therefore not yet shown for any layout of release 1.3
+- the corrected bump shift study (32 positions, 8 lone-bank positions and the cases at half the step around every case above 2.5 %) has run only in part: 12 of 40 base positions on `table_xbar_grid` (worst 2.14 %), none on `table_xbar_eco_grid` and `table_xbar_1100_grid`, and 19 (10 of the 40 base positions and 9 at half the step) cases on the derivative (worst 2.98 % on VDD at bank 1, a narrow peak whose cause has not been read from the maps); where copies may sit is therefore not yet shown for any layout of release 1.3
 - sign-off's DRC has read 13 of the 26 windows that hold a changed M8, M9 or V8 shape (11 on `table_xbar_grid`); the other 13 are open, since each seed's draw of 60 windows weighted by signal wiring reads 0 to 4 of them
 - the grid ECO's joins raise the kit's M8.S.8 count in the windows read (1,151 to 1,158 in the default draw, +7 and +10 at seeds 2 and 3), which the requirements say must not rise: any M8 join at the rails' 0.27 um pitch stands 0.05 um from its neighbours, and M8.S.8 asks 1 um; sign-off does not judge the rule (stock blocks break it), and no drawing that fills the via-free stretches without it was found
 - release 1.3's release run (`make release-layouts`, `make release-signoff`, `make release-bumps` in a fresh clone) has not run
