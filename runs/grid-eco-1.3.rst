@@ -176,7 +176,7 @@ signed off with ``signoff run signoff/NAME.toml ... --record`` at ``-j 2``. Fina
             note: the deck ran on 60 of the die's 297 windows; --seed draws others
     SIGNOFF PASS table_xbar_grid: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``table_xbar_1100_grid`` (run grade-grid-final): its sign-off run had passed every check group but ``drc``, ``gatesim``, ``mutants`` and the timing-constraint groups when this record was written, and had not ended; it is open.
+``table_xbar_1100_grid`` (run grade-grid-final): ``SIGNOFF PASS table_xbar_1100_grid: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``; its frozen table passed 22 of 22 items with 0 changes each, and ``drc`` passed with 117,866 markers in rules that stock blocks break.
 
 The frozen table's 22 items report 0 changes each: netlist, placement, base layers, clock tree, ports, pins,
 pin order, outline, and M1 to M7 with V1 to V7. The kit ECO's 13.1 ps of setup margin is unchanged
@@ -187,23 +187,23 @@ Before and after, each against its start (sign-off's figures of the released run
 ============================== ======================= ======================= =======================
 Figure                         frozen block            kit ECO                 1.1 GHz grade
 ============================== ======================= ======================= =======================
-drop at the drawn pins, VDD    0.91 % / 0.903 %        0.91 % / 0.906 %        not finished
-drop at the drawn pins, VSS    1.86 % / 1.697 %        1.86 % / 1.701 %        not finished
+drop at the drawn pins, VDD    0.91 % / 0.903 %        0.91 % / 0.906 %        1.94 % worse rail / 0.940 %
+drop at the drawn pins, VSS    1.86 % / 1.697 %        1.86 % / 1.701 %        1.94 % worse rail / 1.771 %
 study's worst (see below)      see below               see below               see below
-setup func / shift at SS       +60.9 / +99.7 ps,       +13.1 / +112.5 ps,      not finished
+setup func / shift at SS       +60.9 / +99.7 ps,       +13.1 / +112.5 ps,      +31.0 / +65.2 ps, now +31.0 / +65.2
                                unchanged               unchanged
-hold at FF                     +6.9 ps, unchanged      +8.4 ps, unchanged      not finished
-power in the workload          68.768 / 68.769 mW      69.061 / 69.062 mW      not finished
-signal wire capacitance        130.819 / 130.828 pF    140.079 / 140.088 pF    not finished
+hold at FF                     +6.9 ps, unchanged      +8.4 ps, unchanged      +11.0 / +11.0 ps
+power in the workload          68.768 / 68.769 mW      69.061 / 69.062 mW      72.910 / 72.911 mW
+signal wire capacitance        130.819 / 130.828 pF    140.079 / 140.088 pF    144.485 pF after
 M8 area, each net              11,210.05 / 11,271.85   the same                the same
                                um2 (+61.80, +0.55 %)
 M9 area, VDD and VSS           8,660.52 and 8,857.35   the same                the same
                                um2, unchanged
 via arrays M8 to M9, VDD / VSS 7,768 / 8,135, then     the same                the same
                                7,816 / 8,180
-DRC windows with changed       3 of 26 in the default  4 of 26 in the default  not finished
+DRC windows with changed       3 of 26 in the default  4 of 26 in the default  3 of 26 in the default draw
 shapes read                    draw; see below         draw
-M8.S.8 in the default draw     1,151 / 1,158           see below               not finished
+M8.S.8 in the default draw     1,151 / 1,158           see below               1,142 after
 ============================== ======================= ======================= =======================
 
 Figures before the slash are the start's (release 1.0's record and the release runs of the README, the
@@ -251,7 +251,7 @@ col 12 r 4 116.71, 39.76         not read
 col 13 r 4 126.44, 39.76         not read
 col 14 r 4 136.16, 39.76         not read
 col 15 r 4 145.89, 39.76         not read
-col 17 r 4 165.34, 39.76         grid-final and eco-grid-final (default draw), seed 2
+col 17 r 4 165.34, 39.76         grid-final, eco-grid-final and grade-grid-final (default draw), seed 2
 col 18 r 4 175.07, 39.76         seed 2
 col 19 r 4 184.79, 39.76         not read
 col 20 r 4 194.52, 39.76         not read
@@ -264,10 +264,10 @@ col 12 r 6 116.71, 59.65         seed 5
 col 13 r 6 126.44, 59.65         eco-grid-final (default draw)
 col 14 r 6 136.16, 59.65         seed 5
 col 15 r 6 145.89, 59.65         not read
-col 17 r 6 165.34, 59.65         grid-final and eco-grid-final (default draw)
+col 17 r 6 165.34, 59.65         grid-final, eco-grid-final and grade-grid-final (default draw)
 col 18 r 6 175.07, 59.65         seed 2
 col 19 r 6 184.79, 59.65         not read
-col 20 r 6 194.52, 59.65         grid-final and eco-grid-final (default draw)
+col 20 r 6 194.52, 59.65         grid-final, eco-grid-final and grade-grid-final (default draw)
 col 21 r 6 204.25, 59.65         not read
 ========== ===================== =============================================================================
 
@@ -389,4 +389,11 @@ commit d5dd3cc):
 - SPEF: the same nets (50,133 on the frozen block, 50,564 on the ECO); total capacitance 0.006 % higher
   (130.828 against 130.819 pF, and 140.088 against 140.079 pF).
 
-The grade's changed layout's views were not read, since its sign-off run had not ended.
+The grade's views, by ``make handoff-1100-grid`` against ``make handoff-1100`` on the start, read the same
+way: netlist, both SDC views and the LEF byte-equal to the start's (the LEF also equal to the two layouts
+above); GDS with the same M8, V8 and M9 changes and no other; SPEF with the same 49,354 nets and 0.004 % more
+capacitance (144.485 against 144.480 pF). Its Liberty views differ more widely: at SS 43,002 of 122,234 lines
+differ, in values only, by at most 0.16 ps; at TT and FF the writer chose one more table template (index sets
+are chosen per arc), which renumbers every later template, so those two were compared only in their 3,408 arcs
+and not value by value. Why the grade's SS values move in many arcs by hundredths of a picosecond while the
+other two layouts' move in about 45 lines was not looked into.

@@ -35,6 +35,24 @@ table_xbar_1100,setup_slack_ns,0.031047
 table_xbar_1100,synth_cells,40602
 table_xbar_1100,timed_endpoints,36616
 table_xbar_1100,wire_length_um,754610
+table_xbar_1100_grid,bench_latency_cycles,8
+table_xbar_1100_grid,bench_lookups_per_ns,4.4
+table_xbar_1100_grid,bench_window_end_ns,4668.6
+table_xbar_1100_grid,bench_window_start_ns,2850.6
+table_xbar_1100_grid,cell_area_um2,7408.58
+table_xbar_1100_grid,core_area_um2,27127.4
+table_xbar_1100_grid,die_area_um2,28715.5
+table_xbar_1100_grid,excepted_endpoints,8768
+table_xbar_1100_grid,exceptions,8
+table_xbar_1100_grid,hold_slack_ns,0.010988
+table_xbar_1100_grid,max_delays_ns,0.909
+table_xbar_1100_grid,outline_aspect,2.40148
+table_xbar_1100_grid,period_ns,0.909
+table_xbar_1100_grid,power_mw,72.9108
+table_xbar_1100_grid,setup_slack_ns,0.031047
+table_xbar_1100_grid,synth_cells,40602
+table_xbar_1100_grid,timed_endpoints,36616
+table_xbar_1100_grid,wire_length_um,754610
 table_xbar_8bank,bench_latency_cycles,8
 table_xbar_8bank,bench_lookups_per_ns,4
 table_xbar_8bank,bench_window_end_ns,5038

@@ -49,18 +49,18 @@ Release 1.2's bump shift study read 4.95 % of VSS drop at bank 0 of release 1.0'
 
 | Target | Limit | frozen block with the grid ECO (`table_xbar_grid`) | kit ECO with the grid ECO (`table_xbar_eco_grid`) | 1.1 GHz grade with the grid ECO (`table_xbar_1100_grid`) | Status |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS table_xbar_grid: 29 passed` (`--record`) | `SIGNOFF PASS table_xbar_eco_grid: 29 passed` (`--record`) | the run of `signoff run signoff/table_xbar_1100_grid.toml --record` had not finished | **open** for the grade |
-| Frozen against the released final DEF | netlist, placement, base layers, clock tree, ports, pins, pin order, outline, M1 to M7 with their cuts | 22 of 22 items, 0 changes | 22 of 22 items, 0 changes | not finished | met for two of three |
-| Setup at SS / hold at FF | 0 ps | +60.9 (func), +99.7 (shift) / +6.9 ps, as released | +13.1 (func), +112.5 (shift) / +8.4 ps, as released | not finished | met for two of three |
-| Static IR drop at the drawn pins, each SRAM at 3 mW | 3 % | VDD 0.90 %, VSS 1.70 % (1.86 % released) | VDD 0.91 %, VSS 1.70 % (1.86 % released) | not finished | met |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS table_xbar_grid: 29 passed` (`--record`) | `SIGNOFF PASS table_xbar_eco_grid: 29 passed` (`--record`) | `SIGNOFF PASS table_xbar_1100_grid: 29 passed` (`--record`) | met |
+| Frozen against the released final DEF | netlist, placement, base layers, clock tree, ports, pins, pin order, outline, M1 to M7 with their cuts | 22 of 22 items, 0 changes | 22 of 22 items, 0 changes | 22 of 22 items, 0 changes | met |
+| Setup at SS / hold at FF | 0 ps | +60.9 (func), +99.7 (shift) / +6.9 ps, as released | +13.1 (func), +112.5 (shift) / +8.4 ps, as released | +31.0 (func), +65.2 (shift) / +11.0 ps, as released | met |
+| Static IR drop at the drawn pins, each SRAM at 3 mW | 3 % | VDD 0.90 %, VSS 1.70 % (1.86 % released) | VDD 0.91 %, VSS 1.70 % (1.86 % released) | VDD 0.94 %, VSS 1.77 % (1.94 % released, worse rail) | met |
 | Static IR drop with the chip's bump map anywhere over the block | 3 % | at most 2.14 % (VDD, bank 1, map moved 12.5 um along and 0 um across) at the 12 positions run of 40; the failing position of release 1.2 reads 1.21 % | not run on this drawing | not run on this drawing | **open**: study incomplete |
 | Supply metal | M8, M9 and V8 only | M8 +61.8 um2 a net (+0.55 %), M9 unchanged, +48 VDD and +45 VSS via arrays | the same | the same | met |
-| Power in the workload | | 68.77 mW (68.77 released) | 69.06 mW (69.06 released) | not finished | |
-| DRC in every window that holds a changed shape | every one of 26 read | 11 of 26 read (default draw, seeds 2, 3, 5), all passing | 4 of 26 in its default draw | not finished | **open**: 13 windows unread |
-| M8.S.8 in the same windows | must not rise | 1,151 to 1,158 (default draw), 1,241 to 1,248 (seed 2), 1,063 to 1,073 (seed 3) | 1,173 after, 1,163 before (default draw) | not finished | **missed** |
+| Power in the workload | | 68.77 mW (68.77 released) | 69.06 mW (69.06 released) | 72.91 mW (72.91 released) | |
+| DRC in every window that holds a changed shape | every one of 26 read | 11 of 26 read (default draw, seeds 2, 3, 5), all passing | 4 of 26 in its default draw | 3 of 26 in the default draw | **open**: 13 windows unread |
+| M8.S.8 in the same windows | must not rise | 1,151 to 1,158 (default draw), 1,241 to 1,248 (seed 2), 1,063 to 1,073 (seed 3) | 1,173 after, 1,163 before (default draw) | 1,142 after (default draw; the start was not counted) | **missed** |
 | Kit ECO's own checks | | | 0 banned cells, 1.07 % of logic cells changed, no macro or pin moved, SLVT 1.5 %, 17 chains and shift, clock skew 43.3 ps | | met |
 
-Release 1.3 is **not signed off as a release**: the grade's changed layout has no finished sign-off run yet, and the items below are open. The frozen block's and the kit ECO's changed layouts each gave SIGNOFF PASS with `--record`, the `[frozen]` check among the 29 passed, and every project check but the bump study passed on them (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 13 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run from a fresh clone (`make release-layouts`, `make release-signoff`, `make release-bumps`), which has not run. The hand-off views of the two signed-off changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.14 ps) and SPEF (0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
+Release 1.3 is **not signed off as a release**: all three changed layouts are signed off, but the items below are open. The frozen block's and the kit ECO's changed layouts each gave SIGNOFF PASS with `--record`, the `[frozen]` check among the 29 passed, and every project check but the bump study passed on them (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 13 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run from a fresh clone (`make release-layouts`, `make release-signoff`, `make release-bumps`), which has not run. The hand-off views of the two signed-off changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.14 ps) and SPEF (0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
 
 ## Tools
 
