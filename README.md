@@ -60,7 +60,7 @@ Release 1.2's bump shift study read 4.95 % of VSS drop at bank 0 of release 1.0'
 | M8.S.8 in the same windows | must not rise | 1,151 to 1,158 (default draw), 1,241 to 1,248 (seed 2), 1,063 to 1,073 (seed 3) | 1,173 after, 1,163 before (default draw) | 1,142 after (default draw; the start was not counted) | **missed** |
 | Kit ECO's own checks | | | 0 banned cells, 1.07 % of logic cells changed, no macro or pin moved, SLVT 1.5 %, 17 chains and shift, clock skew 43.3 ps | | met |
 
-Release 1.3 is **not signed off as a release**: all three changed layouts are signed off, but the items below are open. The three changed layouts each gave SIGNOFF PASS with `--record` (`SIGNOFF PASS table_xbar_grid: 29 passed`, `table_xbar_eco_grid: 29 passed`, `table_xbar_1100_grid: 29 passed`), the `[frozen]` check among them, and every project check but the bump study passed on each (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 13 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run from a fresh clone (`make release-layouts`, `make release-signoff`, `make release-bumps`), which has not run. The hand-off views of the three changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.16 ps where compared value by value) and SPEF (at most 0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
+Release 1.3 is **not signed off as a release**: all three changed layouts are signed off, but the items below are open. The three changed layouts each gave SIGNOFF PASS with `--record` (`SIGNOFF PASS table_xbar_grid: 29 passed`, `table_xbar_eco_grid: 29 passed`, `table_xbar_1100_grid: 29 passed`), the `[frozen]` check among them, and every project check but the bump study passed on each (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 13 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run, which has not run. It is started in a fresh clone with the lock beside it, by `make release-layouts`, then `make release-signoff` and then `make release-bumps`, each a target that ends on its own; the sign-offs run four side by side (about 9 GB each) and the studies four side by side at three cases each (about 3 GB a case), sized for 15 cores and 47 GB, and whether each ends within a working session has not been shown. The hand-off views of the three changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.16 ps where compared value by value) and SPEF (at most 0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
 
 ## Tools
 
