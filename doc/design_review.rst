@@ -208,4 +208,4 @@ Bench tests are named as in the ``+test`` argument, which lists the tests of one
      - serious
      - Sign-off's DRC reads 60 of 297 windows drawn from the top's name and a seed and weighted by signal wiring, so an ECO that adds only supply metal is read in its start's windows, and its joins may lie in none of them.
      - Further seeds until every window with changed M8, M9 or V8 has been read, listed in the record by ``scripts/drc_windows.py``, with M8.S.8 counted before and after in the same windows.
-     - ``runs/grid-eco-1.3.rst``: 13 of the 26 windows read so far (open, see the README); M8.S.8 rose by 7 to 10 markers in the windows read (a listed miss)
+     - ``runs/grid-eco-1.3.rst``: 16 of the 26 windows read so far (open, see the README); M8.S.8 rose by 7 to 10 markers in the windows read (a listed miss)

@@ -56,7 +56,7 @@ The LEF of release 1.3 offers the chip every M9 strap as a pin of its net over t
 
 A copy can sit under the map at any offset. The bump shift study (``make check-bumps``, and ``make check-grid-bumps`` for the grid ECO layouts) moves the map over one period along the rows (50 um) in eighth steps at each quarter of a row spacing across (0, 13.67, 27.34 and 41.01 um), to 14.14 um and 39.14 um along at each quarter across, where the lone banks are uncovered, and to the cases at half the step around every case above 2.5 %. Each case is one power and drop run of sign-off with each SRAM at 3 mW.
 
-Where copies may sit. Release 1.2's study, with feeds that reached past each pad, read 4.95 to 5.15 % at one position on the three ten-bank layouts; that figure came from the drop solver's network coming apart at a via-free stretch of bank 0's straps, not from the metal, and with the corrected feeds the released layouts read 1.23 to 1.26 % there (run record grid-eco-1.3, Diagnosis). Release 1.3's grid ECO fills those stretches. With the corrected study, the cases run so far on the frozen block with the grid ECO read at most 2.14 % (12 of its 40 base positions), and those on the eight-bank derivative at most 2.98 % on VDD at bank 1 with the map moved 18.75 um along (19 (10 of the 40 base positions and 9 at half the step) cases); no case of either is over 3 %. The study of the kit ECO's and the grade's changed layouts has not run, and neither study is complete, so release 1.3 does not yet show that copies may sit at every offset under the map: until the studies are complete, a chip should take the positions in the run record's tables as the only ones read. Each layout's study ends with a table of every case, and a case over 3 % fails its make target.
+Where copies may sit. Release 1.2's study, with feeds that reached past each pad, read 4.95 to 5.15 % at one position on the three ten-bank layouts; that figure came from the drop solver's network coming apart at a via-free stretch of bank 0's straps, not from the metal, and with the corrected feeds the released layouts read 1.23 to 1.26 % there (run record grid-eco-1.3, Diagnosis). Release 1.3's grid ECO fills those stretches. With the corrected study, the cases run so far on the frozen block with the grid ECO read at most 2.14 % (12 of its 40 base positions), and those on the eight-bank derivative at most 2.98 % on VDD at bank 1 with the map moved 18.75 um along (20 (10 of the 40 base positions and 10 at half the step) cases); no case of either is over 3 %. The study of the kit ECO's and the grade's changed layouts has not run, and neither study is complete, so release 1.3 does not yet show that copies may sit at every offset under the map: until the studies are complete, a chip should take the positions in the run record's tables as the only ones read. Each layout's study ends with a table of every case, and a case over 3 % fails its make target.
 
 A sparser map, or pads that reach only some of the straps, needs the study run again with that map. The chip's grid adds its own drop between the bumps and these straps, so the chip's budget for that part is the chip's limit less the block's share.
 

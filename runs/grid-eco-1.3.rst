@@ -257,7 +257,7 @@ col 19 r 4 184.79, 39.76         not read
 col 20 r 4 194.52, 39.76         not read
 col 21 r 4 204.25, 39.76         not read
 col 8 r 6  77.81, 59.65          seed 3
-col 9 r 6  87.53, 59.65          not read
+col 9 r 6  87.53, 59.65          seed 6
 col 10 r 6 97.26, 59.65          not read
 col 11 r 6 106.99, 59.65         seed 2
 col 12 r 6 116.71, 59.65         seed 5
@@ -268,15 +268,16 @@ col 17 r 6 165.34, 59.65         grid-final, eco-grid-final and grade-grid-final
 col 18 r 6 175.07, 59.65         seed 2
 col 19 r 6 184.79, 59.65         not read
 col 20 r 6 194.52, 59.65         grid-final, eco-grid-final and grade-grid-final (default draw)
-col 21 r 6 204.25, 59.65         not read
+col 21 r 6 204.25, 59.65         seed 6
 ========== ===================== =============================================================================
 
-Seeds 2, 3 and 5 ran on ``table_xbar_grid``; every run above passed ``drc`` (0 violations; seed 3 also read
-the windows in which the first drawing failed). 13 of the 26 windows have been read, 11 of them on
-``table_xbar_grid``; 13 are open. Each run reads 60 windows weighted by signal wiring, and these windows, over
+Seeds 2, 3, 5, 6 and 8 ran on ``table_xbar_grid``; every run above passed ``drc`` (0 violations; seed 3 also read
+the windows in which the first drawing failed). 16 of the 26 windows have been read, 15 of them on
+``table_xbar_grid``; 10 are open. Each run reads 60 windows weighted by signal wiring, and these windows, over
 the SRAM keep-outs' inner bands, hold little of it: of 10 seeds tried on this layout, the draws read 0 to 4
-changed windows each (seeds 4, 7 and 10 none new). Seeds 6 and 8 would add columns 9 and 21 of row 6 and
-column 21 of row 4; their runs were stopped unfinished, to leave the cores to the grade's sign-off, and are not counted. The windows read on the frozen
+changed windows each (seeds 4, 7 and 10 none new). Seeds 6 and 8 were chosen
+because their window files, written at the start of a run, held windows not read before (columns 9 and 21 of
+row 6, column 21 of row 4); runs of other seeds whose windows held none new were stopped and are not counted. The windows read on the frozen
 block's layout hold the same M8, M9 and V8 as the other two layouts, but their signal wiring below differs
 (the ECO's slightly, the grade's wholly), so a window read on one layout is not a read of the others.
 
@@ -334,7 +335,7 @@ part of ``make release-bumps`` (see the README).
 block's, and release 1.2's study read the ECO at most 0.01 % above the frozen block at its worst positions;
 the grade draws 6 % more power and read up to 0.2 % above. Neither is a reading of those layouts.
 
-The derivative (layout as released), 19 (10 of the 40 base positions and 9 at half the step) cases:
+The derivative (layout as released), 20 (10 of the 40 base positions and 10 at half the step) cases:
 
 ::
 
@@ -350,6 +351,7 @@ The derivative (layout as released), 19 (10 of the 40 base positions and 9 at ha
       37.50    0.00   2.402   1.751  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
       40.62    0.00   2.447   1.627  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
       43.75    0.00   2.925   1.619  VDD u_xbar.gen_bank[5].u_bank.u_sram.u_ram (132.398, 23.328)
+      46.88    0.00   2.411   1.618  VDD u_xbar.gen_bank[4].u_bank.u_sram.u_ram (95.678, 23.328)
       15.62    6.83   2.170   1.875  VDD u_xbar.gen_bank[0].u_bank.u_sram.u_ram (95.678, 77.952)
       18.75    6.83   2.953   1.883  VDD u_xbar.gen_bank[1].u_bank.u_sram.u_ram (132.398, 77.952)
       21.88    6.83   2.145   1.868  VDD u_xbar.gen_bank[3].u_bank.u_sram.u_ram (187.856, 77.952)

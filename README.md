@@ -21,7 +21,7 @@ Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the lay
 | Outline | 2.4:1 at 48 % starting utilization; the grade in release 1.0's die; the derivative's die at most 25,000 um2 | 2.401, 48.00 %, die 262.60 x 109.35 um (28,716 um2) | unchanged | same die, pins and SRAM places (LEF byte-equal), 48.03 % | 2.405, 48.00 %, die 242.84 x 100.98 um (24,522 um2, 14.6 % under release 1.0's) | met |
 | SLVT share of cells | at most 32 %, no drive-1 SLVT on the late release | 3.1 % | 1.5 % | 1.2 %, no banned cell | 1.0 %, no banned cell | met |
 | Static IR drop per rail, each SRAM at 3 mW, at the drawn supply pins | 3 % | VDD 0.91 %, VSS 1.86 % | VDD 0.91 %, VSS 1.86 % | 1.94 % on the worse rail | VDD 2.40 %, VSS 1.74 % | met |
-| Static IR drop with the chip's bump map anywhere over the block | 3 % | 4.95 % in release 1.2's study (VSS, bank 0, map moved 37.5 um along and 27.34 um across), at most 2.37 % at its other 21 positions (runs bumps-flow6 and bumps-ext-flow6); that study's feeds were wrong at that position, and with the corrected feeds it reads 1.226 % there (release 1.3, `runs/grid-eco-1.3.rst`); the corrected study was not run on the released layout | 4.96 % in release 1.2's study, 1.227 % at that position with the corrected feeds | 5.15 % in release 1.2's study, 1.261 % at that position with the corrected feeds | with the corrected feeds, at most 2.98 % (VDD, bank 1, map moved 18.75 um along) at the 19 (10 of the 40 base positions and 9 at half the step) cases run so far, none over 3 % | superseded for the ten-bank layouts by release 1.3's grid ECO (below); **open** for the derivative: corrected study incomplete |
+| Static IR drop with the chip's bump map anywhere over the block | 3 % | 4.95 % in release 1.2's study (VSS, bank 0, map moved 37.5 um along and 27.34 um across), at most 2.37 % at its other 21 positions (runs bumps-flow6 and bumps-ext-flow6); that study's feeds were wrong at that position, and with the corrected feeds it reads 1.226 % there (release 1.3, `runs/grid-eco-1.3.rst`); the corrected study was not run on the released layout | 4.96 % in release 1.2's study, 1.227 % at that position with the corrected feeds | 5.15 % in release 1.2's study, 1.261 % at that position with the corrected feeds | with the corrected feeds, at most 2.98 % (VDD, bank 1, map moved 18.75 um along) at the 20 (10 of the 40 base positions and 10 at half the step) cases run so far, none over 3 % | superseded for the ten-bank layouts by release 1.3's grid ECO (below); **open** for the derivative: corrected study incomplete |
 | Clock pin slew at TT (sign-off limit) | 60 ps | 31.8 ps | 32.5 ps | 33.5 ps | 30.5 ps | met |
 | Kit update: banned cells | none on the late release | 1,001 (the frozen block predates the ban) | 0 | 0 | 0 | met |
 | Kit update: changed cells | at most 8 % of unbanned cells, no macro or pin moved | | 1.07 % of logic cells (516 of 48,097), no macro or pin moved | not applicable (no frozen database) | not applicable (no frozen database) | met |
@@ -56,11 +56,11 @@ Release 1.2's bump shift study read 4.95 % of VSS drop at bank 0 of release 1.0'
 | Static IR drop with the chip's bump map anywhere over the block | 3 % | at most 2.14 % (VDD, bank 1, map moved 12.5 um along and 0 um across) at the 12 positions run of 40; the failing position of release 1.2 reads 1.21 % | not run on this drawing | not run on this drawing | **open**: study incomplete |
 | Supply metal | M8, M9 and V8 only | M8 +61.8 um2 a net (+0.55 %), M9 unchanged, +48 VDD and +45 VSS via arrays | the same | the same | met |
 | Power in the workload | | 68.77 mW (68.77 released) | 69.06 mW (69.06 released) | 72.91 mW (72.91 released) | |
-| DRC in every window that holds a changed shape | every one of 26 read | 11 of 26 read (default draw, seeds 2, 3, 5), all passing | 4 of 26 in its default draw | 3 of 26 in the default draw | **open**: 13 windows unread |
+| DRC in every window that holds a changed shape | every one of 26 read | 15 of 26 read (default draw, seeds 2, 3, 5, 6, 8), all passing | 4 of 26 in its default draw | 3 of 26 in the default draw | **open**: 10 windows unread |
 | M8.S.8 in the same windows | must not rise | 1,151 to 1,158 (default draw), 1,241 to 1,248 (seed 2), 1,063 to 1,073 (seed 3) | 1,173 after, 1,163 before (default draw) | 1,142 after (default draw; the start was not counted) | **missed** |
 | Kit ECO's own checks | | | 0 banned cells, 1.07 % of logic cells changed, no macro or pin moved, SLVT 1.5 %, 17 chains and shift, clock skew 43.3 ps | | met |
 
-Release 1.3 is **not signed off as a release**: all three changed layouts are signed off, but the items below are open. The three changed layouts each gave SIGNOFF PASS with `--record` (`SIGNOFF PASS table_xbar_grid: 29 passed`, `table_xbar_eco_grid: 29 passed`, `table_xbar_1100_grid: 29 passed`), the `[frozen]` check among them, and every project check but the bump study passed on each (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 13 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run, which has not run. It is started in a fresh clone with the lock beside it, by `make release-layouts`, then `make release-signoff` and then `make release-bumps`, each a target that ends on its own; the sign-offs run four side by side (about 9 GB each) and the studies four side by side at three cases each (about 3 GB a case), sized for 15 cores and 47 GB, and whether each ends within a working session has not been shown. The hand-off views of the three changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.16 ps where compared value by value) and SPEF (at most 0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
+Release 1.3 is **not signed off as a release**: all three changed layouts are signed off, but the items below are open. The three changed layouts each gave SIGNOFF PASS with `--record` (`SIGNOFF PASS table_xbar_grid: 29 passed`, `table_xbar_eco_grid: 29 passed`, `table_xbar_1100_grid: 29 passed`), the `[frozen]` check among them, and every project check but the bump study passed on each (own checks of `make check-grid`, and on the kit ECO's the ECO's own checks against the frozen database). Their setup and hold equal the released figures to 0.1 ps, the kit ECO's 13.1 ps margin among them. Open: the bump shift study on every changed layout and the derivative (a partial run, under 3 % so far everywhere); 10 of the 26 DRC windows that hold a changed shape, which no run has read; the kit's M8.S.8, which rises by 7 to 10 markers in the windows read, against the requirement that it must not; and the release run, which has not run. It is started in a fresh clone with the lock beside it, by `make release-layouts`, then `make release-signoff` and then `make release-bumps`, each a target that ends on its own; the sign-offs run four side by side (about 9 GB each) and the studies four side by side at three cases each (about 3 GB a case), sized for 15 cores and 47 GB, and whether each ends within a working session has not been shown. The hand-off views of the three changed layouts were read against their starts' (`runs/grid-eco-1.3.rst`, Hand-off views): only GDS (M8, V8, M9), Liberty (at most 0.16 ps where compared value by value) and SPEF (at most 0.006 % more capacitance) differ, and the LEF now offers every M9 strap as a supply pin (integration notes, Supply). The released start layouts were rebuilt from a clean build folder on commit 13637e9, and their netlists and DEFs equal the recorded ones byte for byte; no input of their builds changed after it.
 
 ## Tools
 
@@ -116,8 +116,8 @@ Open:
 - the densest bin at placement is 54.8 % in release 1.0 and 54.5 % in the grade, at the south edge of the west band and at the input buffers along the west edge, which the spreading after placement cannot move west of the core edge;
 - the drawn M8 breaks the kit's M8.S.8 (1,151 markers in the sampled windows of the release run, 1,125 of them between the rail straps), because the rails' via landings on M8 stand 0.46 um apart under every M9 strap; the one drawing that meets the rule, M8 only under the M9 straps, read 3.44 % of drop, and sign-off does not judge the rule, since stock blocks break it too (`runs/flow6.rst`);
 - release 1.2's study read 4.95 to 5.15 % of VSS drop on the three ten-bank layouts at one position, because its feed squares reached past the pad into a via-free stretch; with the corrected feeds the released layouts read 1.23 to 1.26 % there, but the corrected study has not been run on the released layouts, which release 1.3 replaces with the grid ECO
-- the corrected bump shift study (32 positions, 8 lone-bank positions and the cases at half the step around every case above 2.5 %) has run only in part: 12 of 40 base positions on `table_xbar_grid` (worst 2.14 %), none on `table_xbar_eco_grid` and `table_xbar_1100_grid`, and 19 (10 of the 40 base positions and 9 at half the step) cases on the derivative (worst 2.98 % on VDD at bank 1, a narrow peak whose cause has not been read from the maps); where copies may sit is therefore not yet shown for any layout of release 1.3
-- sign-off's DRC has read 13 of the 26 windows that hold a changed M8, M9 or V8 shape (11 on `table_xbar_grid`); the other 13 are open, since each seed's draw of 60 windows weighted by signal wiring reads 0 to 4 of them
+- the corrected bump shift study (32 positions, 8 lone-bank positions and the cases at half the step around every case above 2.5 %) has run only in part: 12 of 40 base positions on `table_xbar_grid` (worst 2.14 %), none on `table_xbar_eco_grid` and `table_xbar_1100_grid`, and 20 (10 of the 40 base positions and 10 at half the step) cases on the derivative (worst 2.98 % on VDD at bank 1, a narrow peak whose cause has not been read from the maps); where copies may sit is therefore not yet shown for any layout of release 1.3
+- sign-off's DRC has read 16 of the 26 windows that hold a changed M8, M9 or V8 shape (15 on `table_xbar_grid`); the other 10 are open, since each seed's draw of 60 windows weighted by signal wiring reads 0 to 4 of them
 - the grid ECO's joins raise the kit's M8.S.8 count in the windows read (1,151 to 1,158 in the default draw, +7 and +10 at seeds 2 and 3), which the requirements say must not rise: any M8 join at the rails' 0.27 um pitch stands 0.05 um from its neighbours, and M8.S.8 asks 1 um; sign-off does not judge the rule (stock blocks break it), and no drawing that fills the via-free stretches without it was found
 - release 1.3's release run (`make release-layouts`, `make release-signoff`, `make release-bumps` in a fresh clone) has not run
 - the drop assumes the chip's bump map as the integration notes give it (rows 54.675 um apart, each rail's pads every 50 um along a row, 16 um pads); another map needs the study run again;
