@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# twice the derivative's estimate of about 43,500 placed cells
-cells = 87000
+# the derivative's estimate of about 43,500 placed cells
+cells = 43500
 
 [[corner]]
 name = "SS"

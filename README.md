@@ -12,7 +12,7 @@ Three configurations share this repository. Release 1.0 runs at 1.0 GHz: the lay
 
 | Target | Limit | 1.0 GHz frozen block | 1.0 GHz ECO | 1.1 GHz grade | 1.0 GHz eight-bank derivative | Status |
 |---|---|---|---|---|---|---|
-| Size | about 48,000 cells and ten 256 x 64 SRAMs; the derivative about 43,500 cells and eight | 48,915 logic and register cells placed beside the ten SRAMs, taps, fill and decaps left out (40,402 synthesized) | 49,346 cells placed | 48,139 cells placed (40,602 synthesized) | 43,057 cells placed beside eight SRAMs (36,744 synthesized) | met |
+| Size | about 48,000 cells and ten 256 x 64 SRAMs; the derivative about 43,500 cells and eight; sign-off's size check allows 1.5 times the planned cells in the synthesized netlist, buffers and ties aside (72,000; 65,250) | 48,915 logic and register cells placed beside the ten SRAMs, taps, fill and decaps left out (40,402 synthesized, 40,375 against the size check's 72,000) | 49,346 cells placed (its start's synthesized netlist) | 48,139 cells placed (40,602 synthesized, 40,555 against 72,000) | 43,057 cells placed beside eight SRAMs (36,736 synthesized, 36,704 against 65,250) | met (size check: `runs/size-limits.rst`) |
 | Core clock at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5 % OCV | 1.0 ns; 0.909 ns for the grade | setup WNS +60.9 ps (func), +99.7 ps (shift), TNS 0 | setup WNS +13.1 ps (func), +112.5 ps (shift), TNS 0, at 10 % more M1 to M5 capacitance | setup WNS +31.0 ps (func), +65.2 ps (shift), TNS 0, on the late release | setup WNS +43.4 ps (func), +95.8 ps (shift), TNS 0, on the late release | met |
 | Hold at FF, 8 ps uncertainty | 0 ps | hold WNS +6.9 ps | hold WNS +8.4 ps | hold WNS +11.0 ps | hold WNS +10.0 ps | met |
 | Port budgets | 400 ps in, 450 ps out, 4 ns register port; crossings within one core period | sign-off sdc and slack checks pass, port skew 7.6 ps | sdc and slack checks pass, port skew 7.4 ps | sdc and slack checks pass; crossings bounded by 909 ps, register read path +65.2 ps | sdc and slack checks pass, port skew 8.7 ps | met |
@@ -108,7 +108,7 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. The eight-bank derivative adds only its own top, `rtl/table_xbar_8bank.sv`; every other RTL file is byte-equal to release 1.1's (commit 5f234ed). An RTL change from here on needs a reason from a report, a review or a failing test.
 
-Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop at the drawn pins, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions with the feeds of that time and hand-off views; for release 1.3, the diagnosis of release 1.2's 4.95 % case, the corrected bump shift study seen to fail on a bad input, the grid ECO of the three ten-bank layouts with the sign-off of the frozen block's and the kit ECO's changed layouts, their own checks and hand-off views, the derivative's compare to merge and merge to action read slacks on sign-off's extraction, and the LEF that offers every M9 strap as a supply pin. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines.
+Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop at the drawn pins, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions with the feeds of that time and hand-off views; for release 1.3, the diagnosis of release 1.2's 4.95 % case, the corrected bump shift study seen to fail on a bad input, the grid ECO of the three ten-bank layouts with the sign-off of the frozen block's and the kit ECO's changed layouts, their own checks and hand-off views, the derivative's compare to merge and merge to action read slacks on sign-off's extraction, and the LEF that offers every M9 strap as a supply pin. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines. Sign-off's size check passes on all seven configurations at the planned cell counts of the locked limits (48,000 for the ten-bank layouts, 43,500 for the derivative), on the synthesized netlists of their last sign-off (`runs/size-limits.rst`).
 
 Open:
 
