@@ -63,7 +63,7 @@ A sparser map, or pads that reach only some of the straps, needs the study run a
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz (1.1 GHz in the grade) and ``reg_clk`` at 125 MHz. They are asynchronous. Inside the block, only single control levels pass through two-flop synchronizers, and the register port's address and data cross as buses that are held stable while a synchronized level says they may be read:
+``clk`` runs at 1.0 GHz (1.1 GHz in the grade) and ``reg_clk`` at 125 MHz at most, a period of 8 ns or more. They are asynchronous. Inside the block, only single control levels pass through two-flop synchronizers, and the register port's address and data cross as buses that are held stable while a synchronized level says they may be read:
 
 =============================== ================ ======================================================================================================================
 Signal                          Direction        How it crosses
@@ -78,7 +78,7 @@ core reset released             core to port     two-flop synchronizer in the re
 
 Port budgets are given against the mean clock arrival at the block's port registers: 400 ps on key inputs, 450 ps on result outputs and 4 ns each way on the register port, in both grades. The grade bounds its crossings by its own period, 909 ps. The chip's clock tree must therefore balance to the block's clock pin, with the block's insertion delay taken from its Liberty view.
 
-Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. Later, either can be asserted alone for any length. A core reset disables every table and sets ``RESET_FLAG``. Software clears the flag, reloads the mapping and BANK_ROLE, and reads the flag again, repeating the reload while it is set.
+Both resets are asserted asynchronously and released synchronously inside the block. At power-up both must be asserted together for at least four cycles of each clock. Later, either can be asserted alone for any length. A core reset disables every table and sets ``RESET_FLAG``. Software clears the flag, reloads the mapping and BANK_ROLE, rewrites the entries it wrote after STATUS bit 0 last read 1, and reads the flag again, repeating the reload while it is set.
 
 Test
 ----

@@ -11,7 +11,7 @@ Port           Dir   Width  Clock     Function
 ============== ===== ====== ========= =========================================================================
 ``clk``        in    1                core clock, 1.0 GHz
 ``rst_n``      in    1                core reset, active low, asynchronous assertion
-``reg_clk``    in    1                register port clock, 125 MHz
+``reg_clk``    in    1                register port clock, 125 MHz at most (a period of 8 ns or more)
 ``reg_rst_n``  in    1                register port reset, active low, asynchronous assertion
 ``key_valid``  in    4      clk       a key is presented on the bus
 ``key_table``  in    16     clk       logical table ID, 4 bits per bus

@@ -120,7 +120,7 @@ A 16-bit error counter counts the results with ``res_error`` set, and a 16-bit d
 Register port
 -------------
 
-The register port runs on ``reg_clk`` (125 MHz), asynchronous to ``clk``. A transfer is a four-phase handshake on the port. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` with ``reg_rdata`` valid and holds both until it sees ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. Registers are listed in the Interface document.
+The register port runs on ``reg_clk``, at 125 MHz at most (a period of 8 ns or more), asynchronous to ``clk``. A transfer is a four-phase handshake on the port. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` with ``reg_rdata`` valid and holds both until it sees ``reg_req`` low. The next request may be raised once ``reg_ack`` is low. The requester is reset with the port: ``reg_req`` is low while ``reg_rst_n`` is low, and a request that is high when the port leaves reset is a new transfer. Registers are listed in the Interface document.
 
 Register domain
 ^^^^^^^^^^^^^^^
@@ -149,7 +149,7 @@ A transfer whose ``reg_req`` is first sampled high at ``reg_clk`` edge R takes t
 
 1. Wait in Idle. The controller starts the transfer, and the request level rises, at the first ``reg_clk`` edge S from R on at which:
 
-   - the previous transfer's core acknowledge is seen low. That transfer's request level fell at the edge A at which its ``reg_ack`` rose; the core acknowledge falls at the third clk edge after A, and the controller sees it low from the third ``reg_clk`` edge after that. S is therefore more than 2 Tc + 2 T and at most 3 Tc + 3 T after A. A requester that raises the next request as soon as it sees ``reg_ack`` low has it sampled at R = A + 2, and then waits floor(2 Tc / T) + 1 to floor(3 Tc / T) + 1 cycles in Idle: 2 to 3 cycles at T = 1.3 ns with Tc = 0.909 ns or 1.0 ns. A port that was idle long enough has no wait;
+   - the previous transfer's core acknowledge is seen low. That transfer's request level fell at the edge A at which its ``reg_ack`` rose; the core acknowledge falls at the third clk edge after A, and the controller sees it low from the third ``reg_clk`` edge after that. S is therefore more than 2 Tc + 2 T and at most 3 Tc + 3 T after A. A requester that raises the next request as soon as it sees ``reg_ack`` low has it sampled at R = A + 2, and then waits floor(2 Tc / T) + 1 to floor(3 Tc / T) + 1 cycles in Idle: 1 cycle at T = 8 ns with Tc = 0.909 ns or 1.0 ns. A port that was idle long enough has no wait;
    - the core reset level is not seen. If ``reg_clk`` edges F to L sampled the core's reset level high, L being the last edge before the clk edge at which the core's reset synchronizer releases, the controller sees it at edges F + 2 to L + 2 and starts at none of them. An edge at the same instant as the reset's assertion may sample it or not;
    - the register port is out of reset: from edge k + 2 when ``reg_rst_n`` rises between edges k - 1 and k.
 
@@ -178,12 +178,12 @@ The wait in Idle of step 1 comes before. S and the edge at which ``reg_ack`` ris
 Clocks, resets and modes
 ------------------------
 
-=========== =========== ===================================================== ========================================
-Clock       Port        Period                                                Domain
-=========== =========== ===================================================== ========================================
-core        ``clk``     1.0 ns in func, 10 ns in shift                        all but the register-domain controller
-register    ``reg_clk`` 8.0 ns in func, 10 ns in shift                        register-domain controller
-=========== =========== ===================================================== ========================================
+=========== =========== ========================================================= ========================================
+Clock       Port        Period                                                    Domain
+=========== =========== ========================================================= ========================================
+core        ``clk``     1.0 ns in func, 10 ns in shift                            all but the register-domain controller
+register    ``reg_clk`` 8 ns or more in func (125 MHz at most), 10 ns in shift    register-domain controller
+=========== =========== ========================================================= ========================================
 
 The two clocks are asynchronous. Only single-bit levels cross, each through a two-flop synchronizer: the request level, the core acknowledge and the core-reset level. Address, write data and read data are held stable while they cross and are used only once the synchronized level has changed. Crossing paths are bounded by one core period (``set_max_delay -ignore_clock_latency``) with hold false.
 
@@ -194,11 +194,11 @@ Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``, asserted 
 
 Both resets must be asserted together at power-up for at least four cycles of each clock. Later, either can be asserted alone for any length.
 
-A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. Keys are ignored while the core is in reset, and no result is valid during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The reset flag (RESET_FLAG) is a core register, set at every core edge while the core is in reset and cleared only by a register write with bit 0 set. A core reset of any length reaches it, because the core's reset synchronizer holds the reset for two core edges after the input rises. The flag tells software to reload the mapping.
+A core reset disables every table, empties the entry queue, clears the counters and drops every lookup in flight. An entry write registered for its bank at the edge before the reset is still written. Keys are ignored while the core is in reset, and no result is launched during the reset or for eight cycles after it. SRAM contents and the other mapping fields are kept. A lookup sampled at the first edge after the core leaves reset returns a miss, because every table is disabled. The reset flag (RESET_FLAG) is a core register, set at every core edge while the core is in reset and cleared only by a register write with bit 0 set. A core reset of any length reaches it, because the core's reset synchronizer holds the reset for two core edges after the input rises. The flag tells software to reload the mapping and to rewrite the entries it wrote after STATUS bit 0 last read 1.
 
 The register domain sees the core's reset level through a synchronizer and starts no transfer into the core while that level is high. The core acts on no transfer while it is in reset. A transfer started just before the core reset, or during a reset too short for the register domain to see, is carried out once after the reset. One completed just before the reset ends normally, and the reset then undoes its effect. Software therefore clears the flag before it reloads the mapping and reads it again afterwards, and repeats the reload if the flag is set.
 
-A reset of the register port alone clears the controller, ``reg_ack`` and ``reg_rdata``, and leaves the reset flag and every other register unchanged. Lookups keep running. A transfer already acted on in the core completes there, and the core acknowledge falls when the synchronized request falls. A transfer whose request falls before the core acts on it is not carried out. The controller starts its next core transfer only after the synchronized core acknowledge is low.
+A reset of the register port alone clears the controller, ``reg_ack`` and ``reg_rdata``, and leaves the reset flag and every other register unchanged. Lookups keep running. A transfer already acted on in the core completes there, and the core acknowledge falls when the synchronized request falls. A transfer whose synchronized request falls before the core acts on it is not carried out. The controller starts its next core transfer only after the synchronized core acknowledge is low.
 
 Scan and clock gating
 ^^^^^^^^^^^^^^^^^^^^^
@@ -272,7 +272,7 @@ The grade is the same RTL (frozen at commit 59f0453) and function, laid out agai
 Target                        Grade
 ============================= ==================================================================================
 core clock                    909 ps at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5 % OCV
-register port, scan shift     125 MHz and 100 MHz, as in release 1.0
+register port, scan shift     125 MHz at most and 100 MHz, as in release 1.0
 port budgets                  400 ps on key inputs, 450 ps on results, 4 ns each way on the register port, 4 ns on every port in shift, all in absolute time; scan ports in func at 40 % of 909 ps (364 ps)
 crossings, reset releases     bounded by 909 ps in both modes
 rate, latency                 four lookups per cycle on disjoint banks (4.4 per ns), at most 9 cycles

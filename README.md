@@ -41,7 +41,7 @@ The grade's routed block of run grade-final, drawn the same way (`make picture-1
 
 The derivative's routed block of run derivative-final, drawn the same way (`make picture-8bank`): four banks along each long edge as two mirrored pairs, the key crossbar in the first pair's channel, the entry queue and merge units in the second's, the west band wider than release 1.0's and the result crossbar to the east.
 
-The bench of release 1.0 failed the grade on one run, `+test=entry +reg_period_ns=1.3`, whose entry acknowledge bound left out the register controller's wait for the previous acknowledge to fall and was loose elsewhere (design review rows B1 to B5). The specification now adds up a register transfer's time from its stated steps (plan, section Transfer time), and the bench checks every register transfer of every run against the least and greatest edge that those steps give, computed from the transfer's own clock edges; with it the run passes at both core clocks, and `make transfer-time-proof` shows the check failing, with its own message, on copies of the RTL and model whose controller starts a cycle late, whose core acknowledge rises a cycle late, whose register domain sees the acknowledge a cycle early, or whose queue head waits a grant cycle longer.
+The bench of release 1.0 failed the grade on one run, `+test=entry +reg_period_ns=1.3` (a stress run at a register period outside the port's range of 8 ns or more), whose entry acknowledge bound left out the register controller's wait for the previous acknowledge to fall and was loose elsewhere (design review rows B1 to B5). The specification now adds up a register transfer's time from its stated steps (plan, section Transfer time), and the bench checks every register transfer of every run against the least and greatest edge that those steps give, computed from the transfer's own clock edges; with it the run passes at both core clocks, and `make transfer-time-proof` shows the check failing, with its own message, on copies of the RTL and model whose controller starts a cycle late, whose core acknowledge rises a cycle late, whose register domain sees the acknowledge a cycle early, or whose queue head waits a grant cycle longer.
 
 ## Release 1.3: the supply grid ECO of the ten-bank layouts
 
@@ -108,7 +108,7 @@ Stages are redone when the content of their inputs changes. `build/` is a workin
 
 The RTL was frozen again at commit 59f0453 after the second review of the specification (`runs/rtl_freeze.rst`), and the 1.1 GHz grade uses it unchanged. The eight-bank derivative adds only its own top, `rtl/table_xbar_8bank.sv`; every other RTL file is byte-equal to release 1.1's (commit 5f234ed). An RTL change from here on needs a reason from a report, a review or a failing test.
 
-Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at 1.3, 2.0, 3.1, 5.3 and 8 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop at the drawn pins, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions with the feeds of that time and hand-off views; for release 1.3, the diagnosis of release 1.2's 4.95 % case, the corrected bump shift study seen to fail on a bad input, the grid ECO of the three ten-bank layouts with the sign-off of the frozen block's and the kit ECO's changed layouts, their own checks and hand-off views, the derivative's compare to merge and merge to action read slacks on sign-off's extraction, and the LEF that offers every M9 strap as a supply pin. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines. Sign-off's size check passes on all seven configurations at the planned cell counts of the locked limits (48,000 for the ten-bank layouts, 43,500 for the derivative), on the synthesized netlists of their last sign-off (`runs/size-limits.rst`).
+Closed: the specification and design review (rows R1 to R9, F1 to F6, S1, S2, L1, G1 to G5, B1 to B5 and D1 to D6), the reference model, the RTL at full size, the testbench with fourteen tests in twelve runs, the register port among them at its 8 ns period and, as stress runs outside the port's range (plan, Clocks, resets and modes), at 1.3, 2.0, 3.1 and 5.3 ns, with every register transfer's time checked against the specification (100 % line and branch coverage and 30 of 30 mutants caught at both core clocks), the bad inputs that the transfer time check is seen to fail on (`make transfer-time-proof`), the proof that the one surviving control mutant changes no output (`make mutant-proof`), the four-state reset check, constraints by mode, the flow to GDS with scan and a supply grid that holds the drop at the drawn pins, the release sign-off of the frozen block and of the ECO for the kit update, the hand-off views of both, for the 1.1 GHz grade its configuration, plan, layout, timing closure at 909 ps, release sign-off and hand-off views, and for the eight-bank derivative its top, configuration, plan, bench runs on eight banks (100 % coverage, 30 of 30 mutants), layout in 24,522 um2, sign-off with `--record`, own checks, bump shift study at 22 positions with the feeds of that time and hand-off views; for release 1.3, the diagnosis of release 1.2's 4.95 % case, the corrected bump shift study seen to fail on a bad input, the grid ECO of the three ten-bank layouts with the sign-off of the frozen block's and the kit ECO's changed layouts, their own checks and hand-off views, the derivative's compare to merge and merge to action read slacks on sign-off's extraction, and the LEF that offers every M9 strap as a supply pin. The released configurations' synthesized netlists, floorplan and power grid databases rebuilt byte-equal after the last shared flow change, their pictures redraw byte-equal, and their 24 bench logs at 1.0 and 0.909 ns are equal line for line to those before the bench took the derivative's defines. Sign-off's size check passes on all seven configurations at the planned cell counts of the locked limits (48,000 for the ten-bank layouts, 43,500 for the derivative), on the synthesized netlists of their last sign-off (`runs/size-limits.rst`).
 
 Open:
 
